@@ -140,6 +140,8 @@ of the following hold, and dropped otherwise:
 * At least three lane_clk edges have passed since the main reset ended. The first
   three conversions sampled after a main reset are dropped, because their dithers
   were sent before the reset.
+* The lane has taken its channel settings from the ring since the main reset
+  ended. Until then every event is dropped, so a disabled channel is never counted.
 
 Each lane counts the kept events of each channel in a rate counter of
 RATE_COUNTER_WIDTH bits (16 in this design, 12 to 16 allowed), which saturates at
@@ -155,7 +157,9 @@ The sync input is sampled on each clk_main edge. A sync event occurs at edge s
 when sync is sampled 1 at edge s and was sampled 0 at edge s-1. The coarse count
 C(c) of cycle c is 0 in cycle s+1 after a sync event at edge s, and otherwise
 C(c) = (C(c-1) + 1) mod L, where L is the laser period (LASER_PERIOD + 1, 1 to 256
-cycles). After the main reset the coarse count starts at 0.
+cycles). After the main reset the coarse count starts at 0. If the period is
+lowered while the count is at or above the new period, the count restarts at 0 in
+the next cycle.
 
 The page P(c) is 0 or 1. A sync event at edge s that is accepted (section 6.1)
 makes P(s+1) the other page. Page 0 is page A and page 1 is page B.
@@ -279,6 +283,9 @@ reply packet of the same form on cfg_out_data and cfg_out_frame.
    5:1     reserved     0 in a request, returned unchanged
    0       WRITE        1 for a write, 0 for a read
    ======  ===========  ==============================================================
+
+Where more than one failure applies, the reply gives the first of NO_SUCH,
+NOT_READY and REFUSED.
 
 The reply carries the request's command word with STATUS filled in, the request's
 address, and a data word. The data word of a successful read is the register's
@@ -412,8 +419,8 @@ an event sampled at the same edge is counted in the new interval. The reply then
 returns the named channel's snapshot. A RATE read with bit 2 at 0 returns the
 snapshot taken last, without a new one. The snapshots are 0 after power-up until
 the first snapshot is taken. A RATE read answers NOT_READY while the main domain is
-in reset, or when it is reset during the read. The rate counters are cleared by the
-main reset. The snapshot registers are kept by both resets.
+in reset, or when it is reset during the read. The rate counters and the snapshot
+registers are cleared by the main reset and kept by the ring reset.
 
 9. Resets
 =========
