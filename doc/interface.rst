@@ -140,8 +140,9 @@ of the following hold, and dropped otherwise:
 * At least three lane_clk edges have passed since the main reset ended. The first
   three conversions sampled after a main reset are dropped, because their dithers
   were sent before the reset.
-* The lane has taken its channel settings from the ring since the main reset
-  ended. Until then every event is dropped, so a disabled channel is never counted.
+
+After a main reset each lane takes its channel settings from the ring at the
+first lane_clk edge, so the first conversion that can be kept already uses them.
 
 Each lane counts the kept events of each channel in a rate counter of
 RATE_COUNTER_WIDTH bits (16 in this design, 12 to 16 allowed), which saturates at
@@ -417,8 +418,7 @@ A RATE read with address bit 2 at 1 first takes a snapshot: the lane copies all
 four of its rate counters into its snapshot registers and clears the counters, and
 an event sampled at the same edge is counted in the new interval. The reply then
 returns the named channel's snapshot. A RATE read with bit 2 at 0 returns the
-snapshot taken last, without a new one. The snapshots are 0 after power-up until
-the first snapshot is taken. A RATE read answers NOT_READY while the main domain is
+snapshot taken last, without a new one. A RATE read answers NOT_READY while the main domain is
 in reset, or when it is reset during the read. The rate counters and the snapshot
 registers are cleared by the main reset and kept by the ring reset.
 

@@ -90,7 +90,6 @@ module lane #(
   logic        config_update_synced;
   logic        config_update_seen;
   logic        config_load;
-  logic        config_loaded;
   logic [3:0]  shadow_enable;
   logic [47:0] shadow_low_limit;
 
@@ -103,18 +102,17 @@ module lane #(
 
   assign config_load = (config_update_synced != config_update_seen);
 
-  // Events are dropped until the first load after a main reset, because the
-  // reset values of the shadows may enable a channel that the ring disables.
+  // The seen flag leaves reset opposite to the synchronizer, so the shadows
+  // load the ring's settings at the first clk_adc edge after a main reset,
+  // three conversions before the first one that can be kept.
   always_ff @(posedge clk_adc or negedge main_reset_n) begin
     if (!main_reset_n) begin
-      config_update_seen <= 1'b0;
-      config_loaded      <= 1'b0;
+      config_update_seen <= 1'b1;
       shadow_enable      <= 4'b1111;
       shadow_low_limit   <= '0;
     end else begin
       config_update_seen <= config_update_synced;
       if (config_load) begin
-        config_loaded    <= 1'b1;
         shadow_enable    <= channel_enable;
         shadow_low_limit <= channel_low_limit;
       end
@@ -140,7 +138,6 @@ module lane #(
 
   assign kept = lane_valid
               && history_valid
-              && config_loaded
               && in_range
               && shadow_enable[lane_channel]
               && (corrected[11:0] >= low_limit);
