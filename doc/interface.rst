@@ -145,7 +145,7 @@ After a main reset each lane takes its channel settings from the ring at the
 first lane_clk edge, so the first conversion that can be kept already uses them.
 
 Each lane counts the kept events of each channel in a rate counter of
-RATE_COUNTER_WIDTH bits (16 in this design, 12 to 16 allowed), which saturates at
+RATE_COUNTER_WIDTH bits (12 in this design, 12 to 16 allowed), which saturates at
 all ones. Rate counters count whether acquisition is enabled or not.
 
 5. Event processing

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module tcspc_backend #(
-  parameter int RATE_COUNTER_WIDTH = 16
+  parameter int RATE_COUNTER_WIDTH = 12
 ) (
   // West edge
   input  logic         clk_main,

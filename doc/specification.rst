@@ -1,0 +1,310 @@
+=================================================
+TCSPC digital back end: implementation specification
+=================================================
+
+1. Design
+=========
+
+The block ``tcspc_backend`` is implemented flat in sky130 with the
+sky130_fd_sc_hd cells and ten sky130_sram_2kbyte_1rw1r_32x512_8 macros. It runs
+the event path at 80 MHz on clk_main, the lanes on clk_adc (20 MHz) and the
+readout port on clk_rd (40 MHz), both divided from clk_main on the block, and the
+register ring on the asynchronous clk_cfg (10 MHz). What is seen at the ports and
+in the registers is specified in the interface specification. This document
+gives the units, the pipeline, the memories, the clocking, the floorplan and the
+budgets that the implementation follows.
+
+The half-cycle SRAM read paths and the gain macros shared by two pipelines would
+cross any partition boundary, so the block is one level with no hardened
+partition.
+
+2. Units
+========
+
+The RTL has one module per file. The units are listed below with their clock and
+the flip-flops that a trial synthesis of each unit counted.
+
+.. table:: Units
+
+   =====================  ======  ===========  ======================================================  =========
+   Module                 Copies  Clock        Content                                                 Flops
+   =====================  ======  ===========  ======================================================  =========
+   clock_reset            1       clk_main     phase counter, gate enables, forwarded-clock flops,     about 20
+                                               ring clock mux, reset synchronizers with test bypass
+   lane                   16      clk_adc      LFSR dither and history, correction ahead of the        234
+                                               capture register, four rate counters with snapshots,
+                                               channel setting shadows
+   frame_control          1       clk_main     sync capture, coarse counter, page, 12-deep history,    175
+                                               swap, drain start, frame and skip counters
+   serializer             4       clk_main     holding register of four lanes, one event a cycle       124
+   correction_pipeline    4       clk_main     segment, gain capture, split multiply, time, fold,      214
+                                               window and bin
+   gain_table             2       clk_main     macro wrapper, port 0 shared with ring access           small
+   histogram_bank         4       clk_main     two pages, read capture, three-deep forwarding,         221
+                                               saturating increment, clear sweep
+   drain                  1       clk_main,    bank reads, two-entry launch buffer, readout            160
+                                  clk_rd       registers
+   register_ring          1       clk_cfg      ring entry and exit, global registers, discard          194
+                                               counter, main request channel
+   ring_node              16      clk_cfg      four CHANNEL registers, snapshot handshake              117
+   ring_bridge            1       clk_main     main side of the request channel, configuration         small
+                                               copies, gain access and main counters
+   =====================  ======  ===========  ======================================================  =========
+
+The wrappers clock_gate (sky130_fd_sc_hd__sdlclkp_4), clock_mux
+(sky130_fd_sc_hd__mux2_4), synchronizer (two flip-flops) and sram_512x32 (the kit
+macro) hold every kit cell and macro that the RTL names.
+
+The lane count of flip-flops exceeds the plan's 195 by the 52 bits of channel
+setting shadows, and the ring's 2,070 exceed the plan's 1,500 by the held words of
+the handshakes.
+
+3. Event pipeline
+=================
+
+The pipeline never stalls, because each correction pipeline receives exactly one
+lane slot per clk_main cycle at peak. Its stages are given below for lane slot k
+(0 to 3) of a group, counted in clk_main cycles after the lane capture edge E, the
+clk_main edge that starts phase 0. Each row names the register that holds the event
+during that cycle.
+
+.. table:: Pipeline stages
+
+   =========  ========================================================================
+   Cycle      Register
+   =========  ========================================================================
+   E          lane capture register (clk_adc): corrected code and kept bit
+   E+1        serializer holding register, with the coarse count and page of each
+              lane's own conversion (history entry 11 - p for phase flag p)
+   E+2+k      serializer output register; segment and gain address follow from it
+   E+3+k      lookup stage; the gain macro samples the address at this edge
+   E+4+k      gain stage captures the gain and offset after the macro's falling edge
+   E+5+k      two partial products of the 12 x 16 multiply
+   E+6+k      time T, a 22-bit signed sum of the products, the offset and the coarse
+              count
+   E+7+k      fold by one laser period, and the in-period flag
+   E+8+k      bin register (valid, page, bin), out-of-window count
+   E+9+k      bank compare stage; port 1 of the tagged page samples the bin
+   E+10+k     read capture register, after the macro's falling edge
+   E+11+k     write register: forward select and saturating increment
+   E+12+k     port 0 of the tagged page samples the write
+   =========  ========================================================================
+
+The count of slot 3 is written at E+15, one cycle inside the bound of 16 that the
+sync page swap needs. The registered read capture after the macro adds one stage
+and one forwarding level to the plan's pipeline, and moves the 32-bit increment
+into a full cycle. The plan's half-cycle path from the macro through the select and
+the increment was 3.2 ns short in a trial synthesis at the slow corner, and has
+4.2 ns to spare with the capture register.
+
+The bank forwards from its write register (event n-1, highest priority), its first
+copy (n-2) and its second copy (n-3), whose write meets the read of event n on the
+same macro edge. The compares on {valid, page, bin} are made in the compare stage
+and registered, so the read path sees only ready selects. Every stage loads every
+cycle with a valid bit, so a dropped slot between two events to one bin leaves no
+stale copy.
+
+4. Memories
+===========
+
+All ten macros are sky130_sram_2kbyte_1rw1r_32x512_8 (683.10 x 416.54 um),
+clocked by clk_main on both ports. Their read data follows the falling edge of the
+clock, and their Liberty view is typical only, so every figure that rests on them
+is an estimate.
+
+.. table:: Macro use
+
+   ===================  =============================  ====================================  ===========================
+   Macros               Content                        Port 0 (read and write)               Port 1 (read)
+   ===================  =============================  ====================================  ===========================
+   u_gain_0, u_gain_1   channels 0 to 31 and 32 to     quadrant 0 or 2 pipeline read, ring   quadrant 1 or 3 pipeline
+                        63, 16 segments each           access while acquisition is off       read
+   page A, page B of    512 bins of 32 bits            increment write, clear during a       increment read, drain read
+   banks 0 to 3                                        drain, clear sweep
+   ===================  =============================  ====================================  ===========================
+
+Bank ports are steered by each event's page tag. If an event and a drain ever met
+on one page the event would take the ports, but the 32-cycle start of the drain
+rules that out.
+
+5. Clocks
+=========
+
+5.1 Clock definitions
+---------------------
+
+The clocks are defined in the constraints as the table below gives. clk_adc and
+clk_rd are generated clocks of clk_main at the outputs of their clock gates, and
+the forwarded clocks are generated clocks on their output ports.
+
+.. table:: Clocks
+
+   ============  ====================================  =========  ===================================
+   Clock         Source                                Period     Sinks
+   ============  ====================================  =========  ===================================
+   clk_main      port clk_main                         12.5 ns    pipelines, banks, macros, drain core
+   clk_adc       lane gates, edges 1, 2, 9 of          50 ns      lanes
+                 clk_main
+   clk_rd        drain readout gate, edges 1, 2, 5     25 ns      readout registers
+   clk_cfg       port clk_cfg, asynchronous            100 ns     register ring and nodes
+   clk_adc_fwd   port lane_clk, divide by 4            50 ns      lane port budgets
+   clk_rd_fwd    port rd_clk, divide by 2              25 ns      readout port budgets
+   ============  ====================================  =========  ===================================
+
+5.2 Phase and gates
+-------------------
+
+One 2-bit phase counter on the balanced clk_main tree is the only source of
+phase. Each lane's clk_adc is clk_main passed by its own sdlclkp gate when the
+phase reads 3, and clk_rd is clk_main passed by the drain's gate when the phase
+reads 1 or 3. Every flip-flop's clock path therefore holds exactly one gate, and
+the divided clocks arrive within a gate delay of clk_main. The serializer load, the
+drain launch and the conversion boundary are decoded from the same counter, so none
+of them can slip against the divided clocks.
+
+The forwarded clocks come from flip-flops beside the lane_clk and rd_clk pins,
+clocked from an early branch of clk_main, which retime the decoded phase. They are
+held low in reset by a clocked clear, so a reset never cuts a high phase below one
+clk_main cycle, and lane_clk rises only from phase 3, so no short high phase
+appears at restart. In a trial simulation clk_rd and rd_clk first rose on the
+fourth clk_main edge after rst_main_n was released, and clk_adc and lane_clk on the
+sixth, the same after every reset.
+
+6. Resets and modes
+===================
+
+Both resets assert asynchronously. Each passes a two-stage synchronizer on its own
+clock, and test_mode holds the synchronized net inactive after the last stage, so
+the synchronizer flip-flops stay on the scan chains without clearing other
+flip-flops during shift. The phase counter is held at 0 during the main reset, so
+the main domain is released on phase 0.
+
+The handshakes between clk_cfg and clk_main (configuration, gain access and main
+counters) and between clk_cfg and clk_adc (snapshots) use levels in four phases.
+Request, acknowledge and held words have no asynchronous reset. A receiver ignores a
+request after its reset until it has seen it low, and each side sees the other's
+reset through a synchronizer, so a reset of either side in any cycle of a
+handshake neither writes a gain word that the host did not send nor returns a
+cleared word as good data.
+
+The two modes are func and shift. In shift, test_mode and scan_en are 1 and
+clk_main runs at 50 ns. test_mode opens every clock gate and passes clk_main to the
+ring clock network through the clock mux, so all 16 scan chains shift on one clock
+and need no lockup latch. The shift constraints hold test_mode at 1 and leave
+scan_en free, so shift paths and capture paths are both timed at 50 ns with hold,
+including the ring to main paths that are synchronous in capture.
+
+7. Crossings
+============
+
+Every path among clk_main, clk_rd and clk_adc is timed. The 272 lane bits cross
+from clk_adc flip-flops to the clk_main serializer holding registers in one cycle
+with no exception. The drain word is launched from clk_main registers only on an
+edge that coincides with a clk_rd edge and held for two cycles, so a two-cycle setup
+multicycle stands on it, and an assertion in the drain fails any run in which a
+launch register changes on another edge. rd_ready enters clk_rd flip-flops only,
+and the drain core reads clk_rd registers back in one cycle. The ring's held words
+are qualified by synchronized strobes, and the resets enter reset synchronizers.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of 1.5:1 with the long side south, sized for 46%
+utilization of cells and macros over the core. The ten macros cover 2,845,385 um2.
+With A_cells for the synthesized cell area, the core area is
+(2,845,385 + A_cells) / 0.46, its height is the square root of that over 1.5, and
+its width is 1.5 times the height. The flow computes these figures from the
+synthesized netlist, rounded to whole sites and rows, and the run record of the
+floorplan gives their values.
+
+8.2 Regions
+-----------
+
+The floorplan follows the data flow from south to north and then east, as the table
+below gives.
+
+.. table:: Regions
+
+   ====================  ==================================================================
+   Region                Content
+   ====================  ==================================================================
+   south band            lanes 0 to 15 from west to east under their quadrant columns,
+                         ring nodes beside their lanes, serializers and pipelines
+   gain row              gain 0 centred on the boundary of columns 0 and 1, gain 1 on
+                         columns 2 and 3
+   histogram array       four quadrant columns of 683 um, page B (R0) below page A (MX),
+                         so both read ports face the shared channel with the bank logic
+   north strip           page A write buses and the ring pins
+   west channel          clk_main pin at mid-height, clock and reset logic, sync capture,
+                         scan ports
+   east channel          readout stage and pins, level with the histogram array
+   ====================  ==================================================================
+
+The macros sit on the manufacturing grid with halos, flush with the core edge
+where they meet it, and the channels between them carry soft blockages so that
+routing reaches their pins. Signals route on met1 to met4.
+
+9. Power
+========
+
+The grid has met1 rails, met4 straps between the macros and met5 straps over the
+whole core, which feed the macros' met4 rings and form the block's supply pins.
+The static drop limit is 3% per rail at the workload's power, with 6 mW for each
+macro.
+
+10. Budgets
+===========
+
+The main timing budgets at the ss, 1.60 V, 100 C corner with 5% OCV and a setup
+uncertainty of 3% of each period are listed below. They are estimates from the
+kit's tables and the macro's typical view.
+
+.. table:: Timing budgets
+
+   ==================================  =================================================  =====================
+   Path                                Available                                          Estimated need
+   ==================================  =================================================  =====================
+   histogram macro to read capture     12.5 - 6.25 - 0.58 (macro, 10% derate) - 0.375     wire and setup, 1 ns
+                                       - 0.3 skew = 5.0 ns
+   read capture to write register      12.5 - 0.375 - 0.3 = 11.8 ns                       3:1 select and 32-bit
+                                                                                          increment, 3.5 ns
+   gain macro to gain capture          5.0 ns                                             wire and setup, 1 ns
+   sync pin to first flop              12.5 - 5.5 - 0.375 = 6.6 ns                        west-edge flop, 1 ns
+   lane pin to capture register        50 - 24 - 1.5 = 24.5 ns                            correction, 4 ns
+   readout register to rd pin          25 - 11 - 0.75 = 13.2 ns                           east-edge flop, 1.5 ns
+   ==================================  =================================================  =====================
+
+The clock latency budget at ss is estimated below from the clk_main pin at
+mid-height of the west edge and 0.42 ns/mm for a clkbuf_16 spine. The farthest
+clk_main sink lies about 4 mm of route away, so this cap has the least margin.
+
+.. table:: Clock latency budget
+
+   ==================================  =====  =====  ===========  ===========  =======  =====
+   Path                                Root   Spine  Gate or      Leaf or pin  Total    Cap
+                                                     flop         buffer
+   ==================================  =====  =====  ===========  ===========  =======  =====
+   clk_main to the farthest bank flop  0.30   1.70   0.45         0.35         2.80 ns  3.0
+   clk_main to a macro clock pin       0.30   1.70                0.35         2.35 ns  3.0
+   clk_adc to lane 15                  0.30   1.40   0.45         0.35         2.50 ns  3.5
+   lane_clk pin                        0.30   1.15   0.80         0.25         2.50 ns  3.5
+   rd_clk pin                          0.30   1.65   0.80         0.25         3.00 ns  3.5
+   ==================================  =====  =====  ===========  ===========  =======  =====
+
+11. Verification
+================
+
+The reference model in model/ takes the lane stream, the sync events and the ring
+traffic and gives the expected drained words, counters and ring replies. The
+self-checking testbench in tb/ is written from the interface specification apart
+from the RTL and compares every drained word and ring reply with the model. Its
+sustained workload, with every lane valid at every conversion, prints
+``FIGURE events_per_cycle`` from the drained totals and gives the activity for
+power. The sign-off command runs the bench on the RTL and the netlists, coverage,
+mutants, equivalence, crossings, timing in both modes at the slow and fast corners,
+the layout checks, DRC and LVS. The project's own scripts cover the scan flush
+through every chain, a four-state reset simulation, the divider phase after reset
+and after scan, and the clock targets that the command does not measure.

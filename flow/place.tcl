@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------------------
+# place.tcl
+# Timing-driven placement, scan stitching and repair
+# ------------------------------------------------------------------------------
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_db      $build_dir/3_pdn.odb
+read_liberty $lib_slow
+read_liberty $sram_lib_runtime
+
+# scan_en stays free here, so that shift paths get hold repair
+set ::scan_enable_free 1
+read_sdc constraints/func.sdc
+
+set_dont_use $resizer_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met3
+
+# conb_1 abutting some cells breaks the kit's npc.2 rule
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ==============================================================================
+# Port buffers
+# ==============================================================================
+
+# A buffer at every switching port. Without it, each repaired net makes the
+# timer recompute the driving cell of scan_en into all of its scan flops.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+# buffer_ports skips test_mode, which case analysis holds, and insert_buffer
+# crashes on it, so its buffer is built in odb
+set block       [ord::get_db_block]
+set port_net    [[$block findBTerm test_mode] getNet]
+set buffered    [odb::dbNet_create $block test_mode_buffered]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] test_mode_input_buffer]
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $buffered
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+source flow/scan_stitch.tcl
+
+# ==============================================================================
+# Repair and legalization
+# ==============================================================================
+repair_tie_fanout -separation 5 $tie_cell/LO
+repair_tie_fanout -separation 5 $tie_cell/HI
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+estimate_parasitics -placement
+source flow/report_timing.tcl
+report_stage_timing 4_place
+
+write_db      $build_dir/4_place.odb
+write_verilog $build_dir/4_place.v

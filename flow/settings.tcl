@@ -1,0 +1,96 @@
+# ------------------------------------------------------------------------------
+# settings.tcl
+# Kit paths and flow settings shared by every stage
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Design and folders
+# ==============================================================================
+set design_name  tcspc_backend
+set build_dir    build/$design_name
+set report_dir   $build_dir/reports
+set runtime_dir  $build_dir/runtime
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# ==============================================================================
+# Kit
+# ==============================================================================
+set kit_dir      $::env(PDK_ROOT)/sky130A/libs.ref
+set cell_dir     $kit_dir/sky130_fd_sc_hd
+set sram_dir     $kit_dir/sky130_sram_macros
+set sram_master  sky130_sram_2kbyte_1rw1r_32x512_8
+
+set tech_lef     $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef     $cell_dir/lef/sky130_fd_sc_hd.lef
+set lib_slow     $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_fast     $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set lib_typical  $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+set sram_lef     $sram_dir/lef/$sram_master.lef
+set sram_lib     $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib
+
+# The macro's views are patched into run-time copies (see floorplan.tcl).
+set sram_lef_runtime $runtime_dir/$sram_master.lef
+set sram_lib_runtime $runtime_dir/${sram_master}_TT_1p8V_25C.lib
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+set clock_period_ps 12500
+
+# Flops map only to types with a scan twin; the RTL's own kit cells are the
+# only latches and clock gates
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_8
+    sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_1
+    sky130_fd_sc_hd__edfxbp_1
+    sky130_fd_sc_hd__dfrtn_1
+    sky130_fd_sc_hd__dfbbn_*
+    sky130_fd_sc_hd__sdf*
+    sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dlclkp_*
+    sky130_fd_sc_hd__sdlclkp_*
+    sky130_fd_sc_hd__dlx*
+    sky130_fd_sc_hd__dlr*
+}
+set tie_cell        sky130_fd_sc_hd__conb_1
+set buffer_cell     sky130_fd_sc_hd__buf_4
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+set target_utilization   0.46
+set aspect_ratio         1.5
+set site_name            unithd
+set row_height           2.72
+set tap_cell             sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance         14
+set macro_halo           10.0
+set sram_spacing         60.0
+set sram_top_pitch       6.9
+set sram_top_offset      0.8
+set signal_layers        met1-met4
+set clock_layers         met3-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+set power_net  VPWR
+set ground_net VGND
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+set place_density    0.60
+set scan_chain_count 16
+
+# Repair and the clock tree may use any cell but probes and low-power cells
+set resizer_dont_use {
+    sky130_fd_sc_hd__probe_p_8
+    sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_*
+}
