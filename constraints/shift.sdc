@@ -73,7 +73,8 @@ set_output_delay {*}$outside -min 0.0  $capture_outputs
 
 # The idle clk_cfg pin and the held-low forwarded clock pins reach no
 # register; their delays only mark them as constrained ports.
-set_input_delay  0.0 -clock clk_main [get_ports clk_cfg]
+set_input_delay  {*}$outside -max 20.0 [get_ports clk_cfg]
+set_input_delay  {*}$outside -min 0.0  [get_ports clk_cfg]
 set_output_delay 0.0 -clock clk_main [get_ports {lane_clk rd_clk}]
 
 # ==============================================================================

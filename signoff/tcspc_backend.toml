@@ -61,13 +61,8 @@ name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 2.5]
 
-# Shift mode: the idle clk_cfg pin and the held-low forwarded clocks reach no
-# register, so their zero delays only mark them constrained
-[[timing.port]]
-name      = ["clk_cfg"]
-modes     = ["shift"]
-input_ns  = [0.0, 0.0]
-
+# Shift mode: the held-low forwarded clocks reach no register, so their zero
+# delays only mark them constrained
 [[timing.port]]
 name      = ["lane_clk", "rd_clk"]
 modes     = ["shift"]

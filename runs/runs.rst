@@ -1,0 +1,22 @@
+====================
+tcspc_backend: runs
+====================
+
+Every run that decided something is listed below, failed ones too, with the stage
+it reached. Slacks are at ss 1.60 V 100 C for setup and at the same corner for
+hold until the clock tree exists, with 5% OCV and the specification's uncertainty.
+Area is the standard-cell and macro area over the core.
+
+.. table:: Runs
+
+   ====  =================================  ===========  ========  ========  ========  ========  =====  ============
+   Run   Change                             Stage        WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Utilization
+                                                                             (ns)
+   ====  =================================  ===========  ========  ========  ========  ========  =====  ============
+   01    first synthesis, width 16          synthesis    n/a       n/a       n/a       n/a       n/a    n/a
+   01    rate-counter width 12              synthesis    n/a       n/a       n/a       n/a       n/a    n/a
+   02    first placement                    placement    -0.002    -0.017    +0.320    n/a       n/a    47%
+   02    bank read capture, port buffers    placement    +2.291    0.000     +0.273    0 (est.)  n/a    47%
+   ====  =================================  ===========  ========  ========  ========  ========  =====  ============
+
+The records are 01_synthesis_sizing.rst and 02_placement_histogram_loop.rst.
