@@ -213,8 +213,15 @@ module ring_node #(
       channel_enable    <= 4'b1111;
       channel_low_limit <= 48'd0;
     end else if ((state == NODE_EXECUTE) && !rate_access && write) begin
-      channel_enable[channel]             <= write_enable;
-      channel_low_limit[12*channel +: 12] <= write_limit;
+      // The channel is decoded into constant field selects, because Yosys
+      // writes a variable part-select on the left as a select that starts
+      // below bit 0, which Verilator misreads for channels 1 to 3
+      for (int c = 0; c < 4; c++) begin
+        if (channel == 2'(c)) begin
+          channel_enable[c]             <= write_enable;
+          channel_low_limit[12*c +: 12] <= write_limit;
+        end
+      end
     end
   end
 
