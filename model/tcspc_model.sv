@@ -28,9 +28,12 @@ package tcspc_model_pkg;
   localparam int     PERIOD_DEFAULT   = 8'hFF;
   localparam int     SHIFT_DEFAULT    = 4'hB;
 
+  // Sizing parameter of this design
+  localparam int     RATE_COUNTER_WIDTH = 12;
+
   localparam longint COUNT_MAX        = 64'h0000_0000_FFFF_FFFF;
   localparam longint REGISTER_MAX     = 64'h0000_0000_0000_FFFF;
-  localparam longint RATE_MAX         = 64'h0000_0000_0000_FFFF;
+  localparam longint RATE_MAX         = (64'd1 << RATE_COUNTER_WIDTH) - 1;
   localparam longint NEVER            = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // Timing margins in clk_main cycles, beyond the figures the specification
@@ -1146,12 +1149,13 @@ package tcspc_model_pkg;
       h    = (address >> 5) & 63;
       g    = (address >> 1) & 15;
       half = address & 1;
+      // NOT_READY takes precedence over REFUSED
       main_ready_status(time_sent, time_reply, allowed, needs_main);
-      if (control & 1) begin
-        allowed[STATUS_REFUSED] = 1;
+      if (!needs_main) begin
         return;
       end
-      if (!needs_main) begin
+      if (control & 1) begin
+        allowed[STATUS_REFUSED] = 1;
         return;
       end
       acquisition_possible(time_sent - PIPELINE_DEPTH - 8, time_reply, acquiring);

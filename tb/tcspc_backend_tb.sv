@@ -77,6 +77,8 @@ module tcspc_backend_tb;
     longint period;
   } conversion_t;
 
+  localparam longint HOT_FRAME_CYCLES = 9200;
+
   tcspc_model  model;
 
   real         period_ns         = 12.5;
@@ -109,6 +111,7 @@ module tcspc_backend_tb;
   longint      traffic_start      = 0;
   int          valid_percent      = 100;
   int          segment_mask [64];
+  int          hot_phase [4];
   int          lfsr_words [16][10];
   logic [15:0] lfsr_state [16];
   bit          lfsr_known [16];
@@ -130,6 +133,8 @@ module tcspc_backend_tb;
   int          word_index         = 0;
   longint      drains_done        = 0;
   longint      frame_total [longint];
+  longint      frame_peak [longint][4];
+  longint      current_peak [4];
   longint      current_total      = 0;
   int          current_frame      = 0;
   longint      last_word_cycle    = 0;
@@ -286,6 +291,16 @@ module tcspc_backend_tb;
         result.valid     = 1'b1;
         result.channel   = int'(period % 2);
         result.corrected = (result.channel == 0) ? int'($urandom % 3) : 3837 + int'($urandom % 3);
+      end
+      4: begin
+        // Channel 0 of every lane at its quadrant's one phase, so a single bin
+        // a quadrant. Every 16th period goes to another bin, which makes the
+        // next event read the hot count back from the page instead of the
+        // forwarding path.
+        result.valid     = 1'b1;
+        result.channel   = 0;
+        result.phase     = (period % 16 == 15) ? (hot_phase[lane / 4] + 2) % 4 : hot_phase[lane / 4];
+        result.corrected = 1000 + int'($urandom % 40);
       end
       default: ;
     endcase
@@ -548,8 +563,10 @@ module tcspc_backend_tb;
     if (word_index == 0) begin
       current_frame = data[31:16];
       current_total = 0;
+      current_peak  = '{0, 0, 0, 0};
     end else begin
       current_total = current_total + data;
+      current_peak[(word_index - 1) / BINS] = maximum(current_peak[(word_index - 1) / BINS], longint'(data));
     end
     words_done = words_done + 1;
     word_index = word_index + 1;
@@ -558,6 +575,7 @@ module tcspc_backend_tb;
       drains_done     = drains_done + 1;
       last_word_cycle = cycle;
       frame_total[current_frame] = current_total;
+      frame_peak[current_frame]  = current_peak;
     end
   endtask
 
@@ -968,6 +986,27 @@ module tcspc_backend_tb;
     end
   endtask
 
+  // Bounds on the model's count, so that a test reaches the counter bits it means to
+  task automatic rate_count_within(int h, longint count_low, longint count_high);
+    if ((model.rate_low[h] < count_low) || (model.rate_high[h] > count_high)) begin
+      fail($sformatf("bench sequence: channel %0d rate count %0d to %0d, outside %0d to %0d", h,
+                     model.rate_low[h], model.rate_high[h], count_low, count_high));
+    end
+  endtask
+
+  // One snapshot a lane, taken through a random channel, and every channel read back
+  task automatic rate_check_all();
+    for (int i = 0; i < 16; i++) begin
+      int first;
+      int value;
+      first = $urandom % 4;
+      ring_read(lane_address(i, 1, first, 1'b1), value);
+      for (int c = 1; c < 4; c++) begin
+        ring_read(lane_address(i, 1, (first + c) % 4, 1'b0), value);
+      end
+    end
+  endtask
+
   // Background traffic from the periods that start from now on
   task automatic start_traffic(int mode, int percent);
     traffic_start = cycle;
@@ -1044,9 +1083,12 @@ module tcspc_backend_tb;
     figure = real'(events) / real'(last_sync - first_sync);
     read_main_registers();
     ring_check(16'h0006);
-    for (int i = 0; i < 16; i += 5) begin
-      rate_check(i);
+
+    // Every rate counter well past 512 and short of saturation
+    for (int h = 0; h < 64; h++) begin
+      rate_count_within(h, 768, RATE_MAX - 256);
     end
+    rate_check_all();
     $display("workload: %0d events in %0d cycles, %0d drains, %0d dither words checked", events,
              last_sync - first_sync, drains_done, dithers_checked);
     $display("FIGURE events_per_cycle %0.3f", figure);
@@ -1195,9 +1237,10 @@ module tcspc_backend_tb;
   endtask
 
   task automatic test_forwarding();
-    string patterns [$];
-    string stream;
-    int    phase_a [4];
+    string  patterns [$];
+    string  stream;
+    int     phase_a [4];
+    longint hot_frames [$];
 
     start_up();
     for (int i = 0; i < 16; i++) begin
@@ -1248,8 +1291,48 @@ module tcspc_backend_tb;
       wait_drain_idle();
       frame_sync_aligned();
     end
+
+    // Hot bin: two frames of nearly one event a cycle to one bin of every
+    // quadrant, so that a bin of each page passes 8,192 counts
     wait_drain_idle();
+    for (int q = 0; q < 4; q++) begin
+      hot_phase[q] = $urandom % 4;
+    end
+    start_traffic(4, 100);
+    wait_cycles(40);
+    for (int k = 0; k < 3; k++) begin
+      longint at;
+      if (k == 2) begin
+        quiet_lanes();
+      end
+      wait_drain_idle();
+      at = aligned_sync(3);
+      sync_pulse(at, 1);
+      if (k > 0) begin
+        hot_frames.push_back(model.frames);
+      end
+      if (k < 2) begin
+        while (cycle < at + HOT_FRAME_CYCLES) begin
+          @(posedge clk_main);
+        end
+      end
+      $display("forwarding: hot-bin sync %0d at cycle %0d", k, at);
+    end
+    wait_drain_idle();
+    foreach (hot_frames[f]) begin
+      for (int q = 0; q < 4; q++) begin
+        if (!frame_peak.exists(hot_frames[f]) || (frame_peak[hot_frames[f]][q] <= 8192)) begin
+          fail($sformatf("bench sequence: hot frame %0d has no bin past 8192 in quadrant %0d", hot_frames[f], q));
+        end
+      end
+    end
     read_main_registers();
+
+    // Channel 0 of every lane saturated
+    for (int i = 0; i < 16; i++) begin
+      rate_count_within(4 * i, RATE_MAX, RATE_MAX);
+    end
+    rate_check_all();
   endtask
 
   // ===========================================================================
@@ -1485,6 +1568,7 @@ module tcspc_backend_tb;
   task automatic test_ring();
     int no_such [$];
     int words [$];
+    int half_channels [$];
 
     start_up();
 
@@ -1542,6 +1626,23 @@ module tcspc_backend_tb;
       ring_check(words[i]);
     end
 
+    // One half written alone and the other half read back unchanged, at both
+    // ends of both tables
+    half_channels = '{0, 31, 32, 63, 7, 45};
+    foreach (half_channels[k]) begin
+      int h;
+      int g;
+      h = half_channels[k];
+      g = (k < 4) ? 15 * (k % 2) : int'($urandom % 16);
+      for (int step = 0; step < 4; step++) begin
+        int half;
+        half = (step + k) % 2;
+        ring_write_ok(gain_address(h, g, half), $urandom % 65536);
+        ring_check(gain_address(h, g, 1 - half));
+        ring_check(gain_address(h, g, half));
+      end
+    end
+
     // Traffic, with channel registers back to defaults
     set_config(255, 0, 11);
     for (int i = 0; i < 16; i++) begin
@@ -1594,6 +1695,19 @@ module tcspc_backend_tb;
       rate_check(i);
     end
     ring_check(16'h0007);
+
+    // One half of each used gain word rewritten just before acquisition
+    // resumes, and used at once
+    for (int i = 0; i < 16; i++) begin
+      ring_write_ok(gain_address(4 * i + i % 4, 6, i % 2), (i % 2) ? 29000 + 257 * i : 16'hFFFF & (90 - 25 * i));
+    end
+    set_acquire(1'b1);
+    start_traffic(2, 70);
+    wait_cycles(600);
+    quiet_lanes();
+    wait_drain_idle();
+    frame_sync_aligned();
+    wait_drain_idle();
     $display("ring: %0d accesses", ring_accesses);
   endtask
 
@@ -1670,6 +1784,26 @@ module tcspc_backend_tb;
       wait_cycles(600);
       ring_check(16'h4001);
     end
+
+    // Requests that need the main domain while it is held in reset, each
+    // decoded after the ring has seen the reset
+    #(period_ns * 0.37);
+    main_reset_assert_now();
+    wait_cfg(4);
+    ring_check(16'h4001);
+    ring_check(gain_address(6, 2, 1));
+    ring_check(lane_address(6, 1, 2, 1'b1));
+    ring_check(lane_address(6, 1, 3, 1'b0));
+    ring_check(16'h0006);
+    wait_cycles(4);
+    #(period_ns * 0.37);
+    main_reset_release_now();
+    $display("main_reset: held for %0d cycles with ring requests", cycle - model.reset_assert[$]);
+    sync_pulse(release_cycle + RELOAD_MARGIN + 8, 1);
+    while (cycle < release_cycle + SWEEP_CYCLES + SWEEP_MARGIN + 60) begin
+      @(posedge clk_main);
+    end
+
     wait_drain_idle();
     frame_sync_aligned();
     wait_cycles(200);
@@ -1779,6 +1913,17 @@ module tcspc_backend_tb;
       rate_check(i);
     end
     $display("ring_reset: snapshot interrupted in %0d cycles", duration + 1);
+
+    // Reset in every cycle of a main-domain read, each followed by reads of
+    // two other main-domain registers
+    ring_check(16'h4005);
+    duration = last_duration + 2;
+    for (int k = 0; k <= duration; k++) begin
+      interrupted_access(16'h4004 + k % 4, 1'b0, 0, k, 19.0 * (k % 5));
+      ring_check(16'h4004 + (k + 1) % 4);
+      ring_check((k % 2) ? 16'h4001 : 16'h4000);
+    end
+    $display("ring_reset: main-domain read interrupted in %0d cycles", duration + 1);
 
     // Reset during a channel register write
     for (int k = 0; k < 8; k++) begin
