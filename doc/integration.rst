@@ -10,18 +10,17 @@ from the committed sources and are not committed themselves.
 
 .. table:: Hand-off views
 
-   =========================================  ==============================================
-   File under build/tcspc_backend/            Content
-   =========================================  ==============================================
-   final.gds                                  layout, with the kit cells and SRAM macros
-   views/tcspc_backend.lef                    abstract with pins, obstructions and supplies
-   views/tcspc_backend_ss_100C_1v60.lib       timing view at the slow corner
-   views/tcspc_backend_ff_n40C_1v95.lib       timing view at the fast corner
-   final.v                                    netlist with scan chains and the clock tree
-   views/tcspc_backend_ss_100C_1v60.spef      parasitics at the slow corner
-   views/tcspc_backend_ff_n40C_1v95.spef      parasitics at the fast corner
-   constraints/func.sdc, constraints/shift.sdc  constraints of both modes
-   =========================================  ==============================================
+   ======================================  ======================================================
+   File under build/tcspc_backend          Content
+   ======================================  ======================================================
+   final.gds                               layout, with the kit cells and SRAM macros
+   views/tcspc_backend.lef                 abstract with pins, obstructions and supplies
+   views/tcspc_backend_ss_100C_1v60.lib    timing view at the slow corner
+   views/tcspc_backend_ff_n40C_1v95.lib    timing view at the fast corner
+   final.v                                 netlist with scan chains and the clock tree
+   views/tcspc_backend_CORNER.spef         parasitics at each corner
+   views/func.sdc and views/shift.sdc      constraints of both modes, copied from constraints/
+   ======================================  ======================================================
 
 The timing views rest on the SRAM's typical-only Liberty view, so their figures
 for paths through the macros are estimates.

@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 TCSPC digital back end: interface and register specification
-===========================================================
+============================================================
 
 1. Design
 =========
@@ -240,15 +240,15 @@ cleared to zero after it has been read, so the page is empty when the drain ends
 
 .. table:: Drain words
 
-   ==========  ==========================================================
-   Word        Content
-   ==========  ==========================================================
-   0           header: bits 31:16 frame number, bits 15:0 skipped syncs
-   1 to 512    bins 0 to 511 of quadrant 0
-   513 to 1024 bins 0 to 511 of quadrant 1
-   1025..1536  bins 0 to 511 of quadrant 2
-   1537..2048  bins 0 to 511 of quadrant 3, rd_last = 1 on word 2048
-   ==========  ==========================================================
+   ============  ==========================================================
+   Word          Content
+   ============  ==========================================================
+   0             header: bits 31:16 frame number, bits 15:0 skipped syncs
+   1 to 512      bins 0 to 511 of quadrant 0
+   513 to 1024   bins 0 to 511 of quadrant 1
+   1025 to 1536  bins 0 to 511 of quadrant 2
+   1537 to 2048  bins 0 to 511 of quadrant 3, rd_last = 1 on word 2048
+   ============  ==========================================================
 
 The frame number counts accepted sync events since the main reset, so the first
 drain has frame number 1. The skipped-sync field counts sync events skipped since
@@ -468,23 +468,23 @@ the table below.
 
 .. table:: Outcomes where requests meet
 
-   ========================================  ============================================
-   Case                                       Outcome
-   ========================================  ============================================
-   two events to one bin in consecutive       both are counted, the second on the count
-   cycles, or with one or two cycles between  that includes the first
-   events of all four quadrants in a cycle    each counts in its own bank, no stall
-   a drain and an event on one bank           the drain reads only the idle page, and
-                                              events of that page end before it starts
-   a ring gain access and a pipeline read     the access is REFUSED while acquisition is
-   on one gain port                           enabled or an event is in flight
-   a sync event during a drain                skipped and counted, pages unchanged
-   a sync event inside a conversion period    events before its cycle take the old page
-                                              and coarse count, later ones the new
-   two sync events less than 32 cycles apart  the second is skipped, since the drain of
-                                              the first counts as in progress
-   a packet before the previous reply         discarded and counted
-   ========================================  ============================================
+   ============================================  ==============================================
+   Case                                          Outcome
+   ============================================  ==============================================
+   two events to one bin in consecutive cycles,  both are counted, the second on the count that
+   or with one or two cycles between them        includes the first
+   events of all four quadrants in a cycle       each counts in its own bank, no stall
+   a drain and an event on one bank              the drain reads only the idle page, and events
+                                                 of that page end before it starts
+   a ring gain access and a pipeline read on     the access is REFUSED while acquisition is
+   one gain port                                 enabled or an event is in flight
+   a sync event during a drain                   skipped and counted, pages unchanged
+   a sync event inside a conversion period       events before its cycle take the old page and
+                                                 coarse count, later ones the new
+   two sync events less than 32 cycles apart     the second is skipped, since the drain of the
+                                                 first counts as in progress
+   a packet before the previous reply            discarded and counted
+   ============================================  ==============================================
 
 11. Test mode
 =============

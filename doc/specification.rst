@@ -1,6 +1,6 @@
-=================================================
+====================================================
 TCSPC digital back end: implementation specification
-=================================================
+====================================================
 
 1. Design
 =========

@@ -1,6 +1,6 @@
-=====================================
+==================================
 Run 01: first synthesis and sizing
-=====================================
+==================================
 
 1. Cause
 ========

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 02: first placement and the histogram loop
-=============================================
+==============================================
 
 1. Cause
 ========

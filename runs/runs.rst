@@ -1,6 +1,6 @@
-====================
+===================
 tcspc_backend: runs
-====================
+===================
 
 Every run that decided something is listed below, failed ones too, with the stage
 it reached. Slacks are at ss 1.60 V 100 C for setup and at the same corner for
