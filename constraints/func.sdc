@@ -181,11 +181,12 @@ set_false_path -hold -from $main_held_words -to [get_clocks clk_cfg]
 
 # The ring's scan chains start and end on scan ports timed on clk_main. These
 # paths carry only shift data, which the shift mode times on one clock, so
-# here they get a bound and no hold check. With scan_en held low these paths
-# do not exist, so only the flow, which leaves scan_en free, needs them.
+# here they get a bound and no hold check. The chain outputs are gated by
+# scan_en, so with scan_en held low only the flow, which leaves it free, has
+# paths from the ring to them.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
-    set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_cfg]
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_ports {scan_out[*]}]
     set_false_path -hold -from [get_clocks clk_cfg] -to [get_ports {scan_out[*]}]
 }

@@ -80,3 +80,69 @@ output_ns = [0.0, 20.0]
 name      = ["*"]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 20
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+# Test mode holds every reset net inactive after the synchronizers, so in shift
+# the reset ports only reach the synchronizer flops, which the tester holds
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_main_n", "rst_cfg_n"]
+reason = "the tester holds both resets inactive during scan; test_mode bypasses the synchronized reset nets"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_main_n", "rst_cfg_n"]
+reason = "asynchronous reset inputs, released through two-stage reset synchronizers"
+
+# Each domain's running flag tells the other domain that it is out of reset
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_reset.main_running_reg", "u_clock_reset.ring_running_reg"]
+reason = "reset state of one domain, seen by the other through a two-stage synchronizer"
+
+# Requests, acknowledges, update strobes and status levels
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_lane.snap_acknowledge_reg", "g_lane[*].u_node.snap_request_reg",
+          "u_frame_control.acquisition_active_reg", "u_register_ring.config_update_reg",
+          "u_register_ring.main_request_reg", "u_ring_bridge.clear_busy_status_reg",
+          "u_ring_bridge.main_acknowledge_reg"]
+reason = "four-phase request and acknowledge levels, the configuration update toggle and status levels, each into a two-stage synchronizer"
+
+# Held words, captured only when their synchronized strobe or handshake says so
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.acquire_enable_reg", "u_register_ring.laser_period_minus_one[*]_reg",
+          "u_register_ring.window_start[*]_reg", "u_register_ring.bin_shift[*]_reg"]
+reason = "configuration held in the ring and loaded by the main domain on its synchronized config_update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.main_request_gain_reg", "u_register_ring.main_request_write_reg",
+          "u_register_ring.main_request_address[*]_reg", "u_register_ring.main_request_data[*]_reg"]
+reason = "request words held while main_request is high, taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.main_reply_data[*]_reg", "u_ring_bridge.main_reply_status[*]_reg"]
+reason = "reply words held while main_acknowledge is high, taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_node.channel_enable[*]_reg", "g_lane[*].u_node.channel_low_limit[*]_reg"]
+reason = "channel settings held in the node and loaded by the lane on its synchronized config_update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_node.snap_take_reg"]
+reason = "snapshot kind held while snap_request is high, used after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_lane.snapshot_value[*]_reg"]
+reason = "snapshots held while snap_acknowledge is high, taken after the synchronized acknowledge"
