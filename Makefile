@@ -11,14 +11,15 @@ BUILD   := build/$(DESIGN)
 STAMPS  := $(BUILD)/stamps
 LOGS    := $(BUILD)/logs
 
-YOSYS    ?= yosys
-OPENROAD ?= openroad -no_splash -threads $(THREADS) -exit
+YOSYS      ?= yosys
+OPENROAD   ?= openroad -no_splash -threads $(THREADS) -exit
+PYTHON_EXE ?= python3
 
 export THREADS
 export RATE_COUNTER_WIDTH
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place check_floorplan clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish gds eco views check_floorplan clean FORCE
 
 all: place
 
@@ -26,6 +27,12 @@ synth:           $(BUILD)/1_synth.v
 floorplan:       $(BUILD)/2_floorplan.odb
 pdn:             $(BUILD)/3_pdn.odb
 place:           $(BUILD)/4_place.odb
+cts:             $(BUILD)/5_cts.odb
+route:           $(BUILD)/6_route.odb
+finish:          $(BUILD)/final.gds
+gds:             finish
+eco:             $(BUILD)/7_eco.odb
+views:           $(STAMPS)/views.done
 check_floorplan: $(STAMPS)/check_floorplan.pass
 
 # ==============================================================================
@@ -85,6 +92,83 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.hash
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/4_place.log
 	@sed -n '1,/^$$/p' $(BUILD)/reports/4_place_timing.txt
 
+CTS_INPUTS := $(BUILD)/4_place.odb flow/cts.tcl flow/hold.tcl flow/report_timing.tcl constraints/func.sdc $(SETTINGS)
+
+$(STAMPS)/cts.hash: $(CTS_INPUTS) FORCE
+	$(call content_stamp,,$(CTS_INPUTS))
+
+# The tree and the slow corner's repair, then the fast corner's hold repair
+# in a session of its own
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/5_cts.log
+	$(OPENROAD) flow/hold.tcl > $(LOGS)/5_cts_hold.log 2>&1 || { tail -20 $(LOGS)/5_cts_hold.log; exit 1; }
+	@for file in 5_cts_slow 5_cts_fast; do sed -n '1,/^$$/p' $(BUILD)/reports/$${file}_timing.txt; done
+
+ROUTE_INPUTS := $(BUILD)/5_cts.odb flow/route.tcl flow/corner_timing.tcl flow/net_names.tcl flow/report_timing.tcl \
+                constraints/func.sdc $(SETTINGS)
+
+$(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,,$(ROUTE_INPUTS))
+
+$(BUILD)/6_route.odb: $(STAMPS)/route.hash
+	$(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }
+	for corner in slow fast; do \
+	    TIMING_STAGE=6_route TIMING_CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl > $(LOGS)/6_route_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/6_route_$$corner.log; exit 1; }; \
+	done
+	@for corner in slow fast; do sed -n '1,/^$$/p' $(BUILD)/reports/6_route_func_$${corner}_timing.txt; done
+
+# The ECO stage works on the routed database. Its clock balancing moved the
+# tree further from the limits in its only trial, so finish takes the routed
+# database until that is mended.
+ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/net_names.tcl \
+              flow/corner_timing.tcl flow/report_timing.tcl \
+              constraints/func.sdc constraints/shift.sdc $(SETTINGS)
+
+$(STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
+	$(call content_stamp,,$(ECO_INPUTS))
+
+# The route database's parasitics, then a slow round (clock balance, setup,
+# hold) and fast hold rounds in each mode that edit cells only, then one
+# routing of the result, and its timing at both corners in both modes
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
+	EXTRACT_STAGE=6_route $(OPENROAD) flow/extract.tcl > $(LOGS)/7_eco_extract.log 2>&1 || { tail -20 $(LOGS)/7_eco_extract.log; exit 1; }
+	for round in func:slow:6_route func:fast:7_eco_placed shift:fast:7_eco_placed; do \
+	    mode=$${round%%:*}; rest=$${round#*:}; corner=$${rest%%:*}; input=$${rest#*:}; \
+	    ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$$input $(OPENROAD) flow/eco.tcl > $(LOGS)/7_eco_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/7_eco_$${mode}_$$corner.log; exit 1; }; \
+	done
+	$(OPENROAD) flow/eco_route.tcl > $(LOGS)/7_eco_route.log 2>&1 || { tail -20 $(LOGS)/7_eco_route.log; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+	    TIMING_STAGE=7_eco TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl \
+	        > $(LOGS)/7_eco_$${mode}_$${corner}_timing.log 2>&1 || { tail -20 $(LOGS)/7_eco_$${mode}_$${corner}_timing.log; exit 1; }; \
+	done; done
+	@for mode in func shift; do for corner in slow fast; do sed -n '1,/^$$/p' $(BUILD)/reports/7_eco_$${mode}_$${corner}_timing.txt; done; done
+
+FINISH_INPUTS := $(BUILD)/6_route.odb flow/finish.tcl flow/net_names.tcl flow/stream_gds.py $(SETTINGS)
+
+$(STAMPS)/finish.hash: $(FINISH_INPUTS) FORCE
+	$(call content_stamp,kit=$(PDK_ROOT),$(FINISH_INPUTS))
+
+$(BUILD)/final.gds: $(STAMPS)/finish.hash
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/8_finish.log 2>&1 || { tail -20 $(LOGS)/8_finish.log; exit 1; }
+	$(PYTHON_EXE) flow/stream_gds.py > $(LOGS)/8_stream.log 2>&1 || { tail -20 $(LOGS)/8_stream.log; exit 1; }
+	@cat $(BUILD)/reports/final_summary.txt
+
+# Hand-off views: abstract, netlist, SDC, and one session per corner for
+# the Liberty view and SPEF, so that no view mixes two corners
+VIEW_CORNERS := slow fast typical
+
+$(STAMPS)/views.done: $(BUILD)/final.gds flow/views.tcl $(SETTINGS)
+	@mkdir -p $(BUILD)/views
+	VIEW_CORNER=none $(OPENROAD) flow/views.tcl > $(LOGS)/9_views.log 2>&1 || { tail -20 $(LOGS)/9_views.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/9_views_$$corner.log 2>&1 || { tail -20 $(LOGS)/9_views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(BUILD)/views
+	@touch $@
+
 # ==============================================================================
 # Checks
 # ==============================================================================
@@ -95,3 +179,8 @@ $(STAMPS)/check_floorplan.pass: $(BUILD)/4_place.odb scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# ==============================================================================
+# Integration and sign-off
+# ==============================================================================
+include flow/checks.mk

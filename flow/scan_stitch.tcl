@@ -40,18 +40,19 @@ foreach {group chains} [list ring $ring_chains main [expr {$scan_chain_count - $
 }
 set bands [lsort -integer -index 0 $bands]
 
-# Each scan port gets its own buffer, placed inside the core beside the pin
-proc port_buffer {name bterm input_net output_net} {
-    global block buffer_cell
+# Each scan port gets its own cell, placed inside the core beside the pin
+proc port_cell {name master bterm connections} {
+    global block
     set box  [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
     set x [expr {max([$core xMin], min([$core xMax], [$box xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - 2720, [$box yMin]))}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm X] connect $output_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach {pin net} $connections {
+        [$cell findITerm $pin] connect $net
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
 }
 
 set handle [open $report_dir/scan_chains.txt w]
@@ -81,7 +82,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         error "port scan_in\[$chain\] has no net"
     }
     set scan_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
-    port_buffer "scan_in_buffer_$chain" $scan_input [$scan_input getNet] $scan_net
+    port_cell "scan_in_buffer_$chain" $buffer_cell $scan_input [list A [$scan_input getNet] X $scan_net]
     set index 0
     foreach flop $order {
         [$flop findITerm SCD] connect $scan_net
@@ -95,13 +96,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
 
     # scan_out leaves its tie cell, which goes once nothing else uses it,
-    # and takes a buffer from the last flop
+    # and takes the last flop's Q through an and2 with scan_en. The last flop
+    # may have no reset, so the gate holds scan_out at 0 in operation.
     set scan_output [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_output getNet]
     $scan_output disconnect
-    set output_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    set output_net [odb::dbNet_create $block "scan_out_gated_$chain"]
     $scan_output connect $output_net
-    port_buffer "scan_out_buffer_$chain" $scan_output $scan_net $output_net
+    set scan_enable [[[lindex $order end] findITerm SCE] getNet]
+    port_cell "scan_out_gate_$chain" $scan_out_gate_cell $scan_output \
+        [list A $scan_net B $scan_enable X $output_net]
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
         set ties {}
         set loads 0

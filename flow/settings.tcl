@@ -85,8 +85,9 @@ set ground_net VGND
 # ==============================================================================
 # Placement
 # ==============================================================================
-set place_density    0.60
-set scan_chain_count 16
+set place_density      0.60
+set scan_chain_count   16
+set scan_out_gate_cell sky130_fd_sc_hd__and2_4
 
 # Repair and the clock tree may use any cell but probes and low-power cells
 set resizer_dont_use {
@@ -94,3 +95,56 @@ set resizer_dont_use {
     sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*
 }
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# One buffer type for every level of the tree
+set clock_buffer      sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+
+# Fanout and width of each level: sinks per leaf, leaves per tap, ring taps
+# per group and branches per spine buffer
+set clock_leaf_size   24
+set clock_leaf_span   350.0
+set clock_tap_size    4
+set clock_tap_span    500.0
+set clock_free_tap_span 900.0
+set clock_group_size  3
+set clock_spine_size  7
+set clock_spine_span  1e6
+
+# A branch whose leaves arrive this much (ns) before the latest gets a delay
+# buffer, for at most this many rounds
+set clock_balance_step   0.20
+set clock_balance_rounds 4
+
+# Delay (ns) of one lightly loaded clkbuf_16 at the slow corner on routed
+# wires, which the ECO's clock balance adds per step
+set clock_pad_delay      0.22
+
+# sky130 met3 and met4 per micron, from the kit's extraction rules
+set clock_wire_resistance {met3 1.567e-04 met4 1.567e-04}
+set clock_wire_capacitance {met3 2.14962e-04 met4 1.48128e-04}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Share of each layer's tracks held back from global routing
+set global_route_adjustments {met1 0.40 met2 0.30 met3 0.15 met4 0.15}
+
+set diode_cell sky130_fd_sc_hd__diode_2
+set fill_cells {
+    sky130_fd_sc_hd__decap_12
+    sky130_fd_sc_hd__decap_8
+    sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}
+
+# OpenRCX rules of the installed sky130hd platform
+set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

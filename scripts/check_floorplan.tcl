@@ -244,6 +244,32 @@ verdict supply_pins [expr {![llength $wrong]}] [join $wrong ", "]
 # ==============================================================================
 
 # Trace each chain back from scan_out through SCD to its scan_in port
+
+# Port that drives a net through buffers, or "" when there is none
+proc port_source {net} {
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                return [$term getName]
+            }
+        }
+        set inputs {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend inputs [$input getNet]
+                }
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [lindex $inputs 0]
+    }
+    return ""
+}
+
 set scan_flops 0
 foreach inst $cells {
     if {[$inst findITerm SCD] ne "NULL"} {
@@ -283,6 +309,15 @@ foreach bterm [$block getBTerms] {
         if {$driver eq ""} {
             lappend wrong "chain $chain link [$net getName] has no driver"
             break
+        }
+        # The scan_out gate passes its A input only while scan_en is high
+        if {[[$driver getMaster] getName] eq $scan_out_gate_cell} {
+            if {[port_source [[$driver findITerm B] getNet]] ne "scan_en"} {
+                lappend wrong "chain $chain gate [$driver getName] not enabled by scan_en"
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+            continue
         }
         if {[$driver findITerm SCD] eq "NULL"} {
             set inputs {}

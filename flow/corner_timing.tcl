@@ -1,0 +1,27 @@
+# ------------------------------------------------------------------------------
+# corner_timing.tcl
+# Stage timing at one corner from extracted parasitics
+# ------------------------------------------------------------------------------
+source flow/settings.tcl
+set_thread_count $thread_count
+
+set stage  $::env(TIMING_STAGE)
+set corner $::env(TIMING_CORNER)
+set mode   [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
+set corner_libs [dict create slow $lib_slow fast $lib_fast]
+if {![dict exists $corner_libs $corner]} {
+    error "TIMING_CORNER is '$corner', not slow or fast"
+}
+
+read_db      $build_dir/$stage.odb
+source flow/net_names.tcl
+read_liberty [dict get $corner_libs $corner]
+read_liberty $sram_lib_runtime
+
+# The mode's constraints as sign-off reads them
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+extract_parasitics -ext_model_file $extraction_rules
+source flow/report_timing.tcl
+report_stage_timing ${stage}_${mode}_$corner

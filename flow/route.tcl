@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------------------
+# route.tcl
+# Global routing, antenna repair, fill and detailed routing
+# ------------------------------------------------------------------------------
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# Slow corner only; corner_timing.tcl reports the fast corner
+read_db      $build_dir/5_cts.odb
+read_liberty $lib_slow
+read_liberty $sram_lib_runtime
+
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+set_dont_use $resizer_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach layer {met3 met4} {
+    set_layer_rc -layer $layer \
+        -resistance  [dict get $clock_wire_resistance $layer] \
+        -capacitance [dict get $clock_wire_capacitance $layer]
+}
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layers {met3 met4}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ==============================================================================
+# Global routing
+# ==============================================================================
+
+# Lower layers give up more of their tracks to pin access
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose
+
+# ==============================================================================
+# Antennas
+# ==============================================================================
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ==============================================================================
+# Timing at global route
+# ==============================================================================
+estimate_parasitics -global_routing
+source flow/report_timing.tcl
+report_stage_timing 6_global_route_slow
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+
+# Decap and fill go in before detailed routing, so the router sees them
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ==============================================================================
+# Detailed routing
+# ==============================================================================
+detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
+
+# Diodes where the detailed routes still break the antenna rules, which
+# global routing only estimates, then the changed nets are routed again
+for {set round 0} {$round < 3} {incr round} {
+    set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
+    if {![string is integer -strict $antenna_nets]} {
+        error "check_antennas returned '$antenna_nets', not a count"
+    }
+    puts "route: antenna round $round, $antenna_nets nets"
+    if {$antenna_nets == 0} break
+    remove_fillers
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
+}
+
+# Timing of the routed database comes from corner_timing.tcl, in sessions
+# that extract it afresh
+write_db $build_dir/6_route.odb
