@@ -17,6 +17,14 @@ Area is the standard-cell and macro area over the core.
    01    rate-counter width 12              synthesis    n/a       n/a       n/a       n/a       n/a    n/a
    02    first placement                    placement    -0.002    -0.017    +0.320    n/a       n/a    47%
    02    bank read capture, port buffers    placement    +2.291    0.000     +0.273    0 (est.)  n/a    47%
+   03    width 12                           placement    +1.691    0.000     +0.327    n/a       n/a    47%
+   03    stock clock tree, trial            tree         n/a       n/a       n/a       n/a       n/a    n/a
+   03    designed tree, first routing       route        n/a       n/a       -0.79     n/a       n/a    n/a
+   03    designed tree, routed, signed      GDS          +1.097    0.000     -1.078    0         0      47.5%
+   03    ECO balancing, trial               ECO          n/a       n/a       n/a       0         n/a    n/a
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
-The records are 01_synthesis_sizing.rst and 02_placement_histogram_loop.rst.
+The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst and
+03_clock_tree_and_routing.rst. Run 03's signed row gives the sign-off command's
+figures, with hold the worst over both modes and all corners (shift at ss). The
+failed first routing stopped on output hold at the forwarded clocks.

@@ -12,6 +12,7 @@ OUTPUT_PINS   = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 RESET_PINS    = {"RESET_B", "SET_B"}
 BUFFER_CELL   = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER_CELL = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+AND_CELL      = re.compile(r"^sky130_fd_sc_hd__and2_\d+$")
 SCAN_FLOP     = re.compile(r"^sky130_fd_sc_hd__sdf\w+_\d+$")
 PLAIN_FLOP    = re.compile(r"^sky130_fd_sc_hd__df\w+_\d+$")
 IDENTIFIER    = r"(\\\S+(?:\s|$)|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+\])?)"
@@ -113,6 +114,17 @@ def trace_chains(instances, aliases):
     if not scan_flops:
         fail("no scan flops in the netlist")
 
+    # A net driven from the scan_en port through buffers only
+    def from_scan_enable(net):
+        for _ in range(16):
+            if net == root("scan_en", aliases):
+                return True
+            driver = drivers.get(net)
+            if driver is None or not BUFFER_CELL.match(driver[0]):
+                return False
+            net = root(by_name[driver[1]][1]["A"], aliases)
+        return False
+
     chains = []
     visited = set()
     for index in range(CHAIN_COUNT):
@@ -135,6 +147,11 @@ def trace_chains(instances, aliases):
                         frontier.append((root(by_name[name][1]["X"], aliases), polarity))
                     elif INVERTER_CELL.match(cell) and pin == "A":
                         frontier.append((root(by_name[name][1]["Y"], aliases), not polarity))
+                    elif AND_CELL.match(cell) and pin in ("A", "B"):
+                        # The chain output gate, open only while scan_en is 1
+                        other = root(by_name[name][1]["B" if pin == "A" else "A"], aliases)
+                        if from_scan_enable(other):
+                            frontier.append((root(by_name[name][1]["X"], aliases), polarity))
             flops = [target for target in targets if target[0] == "flop"]
             ports = [target for target in targets if target[0] == "port"]
             if len(flops) > 1:
@@ -186,6 +203,9 @@ def reset_nets(instances, aliases):
         gates = []
         for cell, name, pins in instances:
             if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
+                continue
+            # A buffer here carries the stage to its scan successor, not a reset
+            if BUFFER_CELL.match(cell):
                 continue
             if any(root(net, aliases) == source for pin, net in pins.items() if pin not in OUTPUT_PINS):
                 gates += [root(net, aliases) for pin, net in pins.items() if pin in OUTPUT_PINS]
