@@ -71,6 +71,11 @@ ratio. The sign-off command then reported the lines below on that database.
    placed cells                    52,138
    ==============================  ================
 
+A second run of the timing checks on the same database, after the ring's scan
+inputs were bounded again in the functional constraints, removed the functional
+hold misses on scan_in. Three scan-path endpoints still miss hold by up to 57 ps
+at tt and 45 ps at ff, and the shift-mode misses are unchanged.
+
 3. Unchecked and open
 =====================
 

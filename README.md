@@ -32,7 +32,7 @@ antenna repair after detailed routing that route.tcl now holds was not yet in it
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | clk_main setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 at 12.5 ns | +1.097 ns | sign-off, run 03 |
-| hold at ss and ff, both modes | slack >= 0 | -0.179 ns func ff, -1.078 ns shift ss | sign-off, run 03, open |
+| hold at ss and ff, both modes | slack >= 0 | func -0.057 ns at tt on 3 scan-path endpoints, shift -1.078 ns at ss | sign-off, run 03 with the current constraints, open |
 | insertion delay, clk_main sinks | <= 3.0 ns | 3.51 ns at ss | clock report, run 03, open |
 | insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 3.58 ns, lane_clk 3.47 ns, rd_clk 3.43 ns | clock report, run 03, open |
 | skew within a domain and on crossings | <= 0.6 ns | 0.66 ns clk_main, 0.64 ns clk_adc | clock report, run 03, open |
