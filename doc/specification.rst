@@ -170,6 +170,25 @@ appears at restart. In a trial simulation clk_rd and rd_clk first rose on the
 fourth clk_main edge after rst_main_n was released, and clk_adc and lane_clk on the
 sixth, the same after every reset.
 
+5.3 Clock tree
+--------------
+
+The clk_main tree is built by script from the west pin. Two roots stand at the
+pin, the west one behind a delay buffer so that both halves arrive together, and
+eight clkbuf_16 spine buffers sit on a row in the gap above the gain row. Each tap
+on that row has exactly one cell ahead of it, its clock gate where the branch is
+gated and a pad buffer otherwise, so that gated and free sinks see the same depth,
+and each tap drives clkbuf_16 leaves of at most 24 sinks. Branches that arrive
+early get delay buffers. The forwarded-clock flip-flops sit beside their pins on
+an early branch, and the ring's clock mux takes clk_main from a root so that the
+ring is not late in shift.
+
+The root and spine cost 1.6 to 1.85 ns at ss, close to the budget in section 10.
+Below the spine the gate, the tap and the leaf cost about 1.4 ns against the
+budget's 0.8 ns, because the sdlclkp_4 gate cannot drive a 1 mm drop without a
+tap. The routed tree therefore reaches clk_main flops at up to 3.51 ns against the
+cap of 3.0 ns, as run 03 records.
+
 6. Resets and modes
 ===================
 
