@@ -76,6 +76,19 @@ inputs were bounded again in the functional constraints, removed the functional
 hold misses on scan_in. Three scan-path endpoints still miss hold by up to 57 ps
 at tt and 45 ps at ff, and the shift-mode misses are unchanged.
 
+The project's clock report, run on the same database with the sign-off run's
+extracted parasitics, reads later than the flow's own extraction. The lines below
+are from its report at ss, with the fast corner passing every item.
+
+::
+
+   clk_main, all sinks    clk_main      2741    1.359    3.611     3.000  FAIL
+   clk_adc flops          clk_adc       3240    2.729    3.907     3.500  FAIL
+   lane_clk pin           clk_adc_fwd      1    3.058    3.590     3.500  FAIL
+   rd_clk pin             clk_rd_fwd       1    3.058    3.599     3.500  FAIL
+   clk_main flops and macro pins        2713    2.870    3.611    0.741     0.600  FAIL
+   clk_main to clk_adc      5180   -0.925     0.600  FAIL
+
 3. Unchecked and open
 =====================
 

@@ -25,17 +25,19 @@ each with the run that gave it. Figures that rest on the SRAM's typical-only
 Liberty view are estimates.
 
 The figures come from the sign-off command's run on the routed database of
-run 03, built by the stages of commit 392ae99 one by one in the working tree, with
-two differences: the clock-tree nets were renamed afterwards (names only), and the
-antenna repair after detailed routing that route.tcl now holds was not yet in it.
+run 03, and the clock figures from scripts/clock_report.tcl on that database with
+the sign-off run's extracted parasitics. The database was built by the stages of
+commit 392ae99 one by one in the working tree, with two differences: the
+clock-tree nets were renamed afterwards (names only), and the antenna repair after
+detailed routing that route.tcl now holds was not yet in it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | clk_main setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 at 12.5 ns | +1.097 ns | sign-off, run 03 |
 | hold at ss and ff, both modes | slack >= 0 | func -0.057 ns at tt on 3 scan-path endpoints, shift -1.078 ns at ss | sign-off, run 03 with the current constraints, open |
-| insertion delay, clk_main sinks | <= 3.0 ns | 3.51 ns at ss | clock report, run 03, open |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 3.58 ns, lane_clk 3.47 ns, rd_clk 3.43 ns | clock report, run 03, open |
-| skew within a domain and on crossings | <= 0.6 ns | 0.66 ns clk_main, 0.64 ns clk_adc | clock report, run 03, open |
+| insertion delay, clk_main sinks | <= 3.0 ns | 3.61 ns at ss, 1.35 ns at ff | clock report, run 03, open |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.91 ns, clk_rd 3.28 ns, lane_clk 3.59 ns, rd_clk 3.60 ns | clock report, run 03, open |
+| skew within a domain and on crossings | <= 0.6 ns | at ss 0.74 ns clk_main, 0.89 ns clk_adc, 0.93 ns clk_main to clk_adc; all within 0.31 ns at ff | clock report, run 03, open |
 | throughput | 4 events per cycle | 4.0 | bench workload |
 | cells | about 37,000, ceiling 74,000 | 46,634 synthesized | run 01 |
 | outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, 45.97% | run 03 floorplan |
@@ -49,8 +51,7 @@ antenna repair after detailed routing that route.tcl now holds was not yet in it
 The block is not signed off. The last full run of the sign-off command, on the
 routed database of run 03, passed 24 checks, among them bench, gate-level
 simulation, coverage (98.4% of lines, 98.2% of branches), mutants (26 of 30 and 19
-of 20), equivalence, structure, crossings, routing, DRC, LVS, power and static
-drop. It failed antenna, electrical, slack, clocks and record, and crossings,
+of 20), equivalence, structure, routing, DRC, LVS, power and static drop. It failed antenna, electrical, slack, clocks and record, and crossings,
 which was listed after that run and now passes on the same database. Every miss
 stands in signoff/pending with its figure and cause, together with the project's
 own open items: clock insertion and skew, the ECO stage, and a complete
