@@ -128,9 +128,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 
 # The ECO stage repairs slew, load and hold on the routed database with
 # parasitics extracted at the slow corner, routes the changed nets again,
-# and reports the result in both modes. In run 05 its detailed route ended
-# with 1,932 shorts around SRAM input nets that its repair had buffered, so
-# finish takes the routed database until that is mended.
+# and reports the result in both modes
 ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl flow/net_names.tcl \
               flow/corner_timing.tcl flow/report_timing.tcl \
               constraints/func.sdc constraints/shift.sdc $(SETTINGS)
@@ -150,7 +148,7 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	done
 	@for round in func_slow func_fast shift_slow shift_fast; do sed -n '1,/^$$/p' $(BUILD)/reports/7_eco_$${round}_timing.txt; done
 
-FINISH_INPUTS := $(BUILD)/6_route.odb flow/finish.tcl flow/net_names.tcl flow/stream_gds.py $(SETTINGS)
+FINISH_INPUTS := $(BUILD)/7_eco.odb flow/finish.tcl flow/net_names.tcl flow/stream_gds.py $(SETTINGS)
 
 $(STAMPS)/finish.hash: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,kit=$(PDK_ROOT),$(FINISH_INPUTS))

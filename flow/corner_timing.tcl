@@ -18,10 +18,10 @@ source flow/net_names.tcl
 read_liberty [dict get $corner_libs $corner]
 read_liberty $sram_lib_runtime
 
-# The mode's constraints as sign-off reads them
+# The mode's constraints as sign-off reads them, after the parasitics,
+# since the port budgets take their reference register from the arrivals
+extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-
-extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
 source flow/report_timing.tcl
 report_stage_timing ${stage}_${mode}_$corner

@@ -440,9 +440,6 @@ foreach load $cfg_loads {
 # as many as their lead holds, until every branch is within a buffer delay
 # of the latest. The forwarded-clock registers run early by design and are
 # left out.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-
 # Arrivals come from global routes: placement's estimate puts every clock
 # wire on met3, and in run 03 the branches that it padded most came out
 # latest once their drops were routed on met1 and met2.
@@ -454,6 +451,11 @@ proc estimate_tree {} {
     estimate_parasitics -global_routing
 }
 estimate_tree
+
+# Propagated clocks, read after the parasitics, since the port budgets take
+# their reference register from the arrivals at reading (see hold.tcl)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 proc leaf_outputs {net} {
     set outputs {}
@@ -529,8 +531,8 @@ check_placement -verbose
 # ==============================================================================
 
 # Port budgets now count from the registers' mean clock arrival
-read_sdc constraints/func.sdc
 estimate_parasitics -placement
+read_sdc constraints/func.sdc
 
 # The forwarded-clock registers moved to their pins, which lengthened
 # their scan and phase nets

@@ -14,11 +14,12 @@ source flow/net_names.tcl
 read_liberty $lib_slow
 read_liberty $sram_lib_runtime
 
+# Parasitics before the constraints, whose port budgets take their
+# reference register from the arrivals at reading (see hold.tcl)
+read_spef $build_dir/6_route_slow.spef
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-
-read_spef $build_dir/6_route_slow.spef
 
 set_dont_use $resizer_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -136,6 +137,54 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
+# The cells that abut a new or moved cell get new pin access, and a kept
+# wire that ends on an old access point stops the router (DRT-1231, run 05).
+# Their nets are routed again too.
+set moved_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    lappend moved_boxes [$inst getBBox]
+}
+set reach      [expr {round($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin_width  [expr {20 * $reach}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+        dict lappend bins "[$box yMin],$bin" $inst
+    }
+}
+set neighbours 0
+foreach box $moved_boxes {
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set near {}
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        for {set bin [expr {$x0 / $bin_width}]} {$bin <= $x1 / $bin_width} {incr bin} {
+            if {[dict exists $bins "$y,$bin"]} {
+                lappend near {*}[dict get $bins "$y,$bin"]
+            }
+        }
+    }
+    foreach inst $near {
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMax] < $x0 || [$inst_box xMin] > $x1} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+                dict set changed [$net getName] $net
+                incr neighbours
+            }
+        }
+    }
+}
+puts "eco: $neighbours nets of neighbouring cells"
+
 foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -148,19 +197,32 @@ global_route -end_incremental -congestion_report_file $report_dir/7_eco_congesti
 # Routing
 # ==============================================================================
 
-# An incremental detailed route can stop on a pin whose access the new
-# neighbours block (DRT-1231); every signal wire then goes and the router
-# works again from the same guides, which keeps the clock routes.
+# Should the router still stop on a pin without access (DRT-1231), that
+# pin's nets lose their wires and it runs again, three times at most. In
+# run 05 destroying every signal wire instead stalled at 1,932 violations.
 filler_placement $fill_cells
 global_connect
-if {[catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1} message]} {
-    puts "eco: incremental detailed route stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1} message]} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {$attempt > 3 || [llength $pins] == 0} {
+        error "eco: detailed route stopped: $message"
     }
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+    foreach {match pin_name} $pins {
+        set pin_name [string map {\\ {}} $pin_name]
+        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no cell $inst_name for DRT-1231"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: attempt $attempt stopped at $pin_name, its cell's nets routed again"
+    }
 }
 
 # Diodes where the new routes break the antenna rules, then those nets again

@@ -5,9 +5,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-# The routed database: the ECO stage's routing is not yet clean (see the
-# Makefile)
-set finish_stage 6_route
+set finish_stage 7_eco
 read_db $build_dir/$finish_stage.odb
 set block [ord::get_db_block]
 

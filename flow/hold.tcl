@@ -17,10 +17,6 @@ read_db      $build_dir/5_cts.odb
 read_liberty [dict get $libraries $corner]
 read_liberty $sram_lib_runtime
 
-set ::scan_enable_free 1
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
 set_dont_use $resizer_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer resistance} $layer_resistance {
@@ -30,9 +26,17 @@ set_wire_rc -signal -layer met2
 set_wire_rc -clock  -layers {met3 met4}
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Parasitics come before the constraints: the port budgets take their
+# reference register from the clock arrivals at reading. Read with ideal
+# wires, the shift budgets in run 05 counted from a ring register 1.5 ns
+# after the mean, and hold from scan_in missed by 0.47 ns at sign-off.
+estimate_parasitics -placement
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
 # The margin covers the change from placement estimates to routed
 # parasitics, which took 57 ps from scan paths at typical in run 03
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 check_placement -verbose

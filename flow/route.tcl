@@ -10,10 +10,6 @@ read_db      $build_dir/5_cts.odb
 read_liberty $lib_slow
 read_liberty $sram_lib_runtime
 
-set ::scan_enable_free 1
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-
 set_dont_use $resizer_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer resistance} $layer_resistance {
@@ -40,11 +36,17 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_con
 # Routed nets run longer than placement's estimate. In run 03 the drain's
 # header registers drove 270 fF against 102 fF, and the SRAM outputs 84 fF
 # against 27.6 fF. test_mode is held by case analysis, which repair would
-# skip (see place.tcl).
+# skip (see place.tcl). After a repair to the limit itself, run 05's
+# extracted slews at the slow corner reached 1.59 ns against 1.0 on 153
+# nets, most of them driven by placement's repair buffers, so the repair
+# aims below the limit.
 estimate_parasitics -global_routing
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt

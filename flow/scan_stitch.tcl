@@ -55,6 +55,17 @@ proc port_cell {name master bterm connections} {
     $cell setPlacementStatus PLACED
 }
 
+# The scan_out gates take scan_en from a buffer of their own at the port.
+# On the scan flops' enable tree, the last gate sat 13 buffers deep, and
+# scan_en to scan_out missed its shift budget by 3.9 ns in run 05.
+set scan_enable_port [$block findBTerm scan_en]
+if {[$scan_enable_port getNet] eq "NULL"} {
+    error "port scan_en has no net"
+}
+set scan_out_enable [odb::dbNet_create $block scan_out_enable]
+port_cell scan_out_enable_buffer $buffer_cell $scan_enable_port \
+    [list A [$scan_enable_port getNet] X $scan_out_enable]
+
 set handle [open $report_dir/scan_chains.txt w]
 puts $handle [format "%-6s %-5s %6s  %-50s %s" chain group flops first last]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -105,9 +116,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set output_net [odb::dbNet_create $block "scan_out_gated_$chain"]
     set port_net   [odb::dbNet_create $block "scan_out_buffered_$chain"]
     $scan_output connect $port_net
-    set scan_enable [[[lindex $order end] findITerm SCE] getNet]
     port_cell "scan_out_gate_$chain" $scan_out_gate_cell $scan_output \
-        [list A $scan_net B $scan_enable X $output_net]
+        [list A $scan_net B $scan_out_enable X $output_net]
     port_cell "scan_out_buffer_$chain" $buffer_cell $scan_output \
         [list A $output_net X $port_net]
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {

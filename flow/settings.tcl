@@ -105,9 +105,10 @@ set clock_buffer      sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 
 # Fanout and width of each level: sinks per leaf, leaves per tap, ring taps
-# per group and branches per spine buffer
+# per group and branches per spine buffer. Leaves 350 um wide gave 172 ps of
+# clock-pin slew at typical in run 05, against the limit of 150.
 set clock_leaf_size     24
-set clock_leaf_span     350.0
+set clock_leaf_span     250.0
 set clock_tap_size      4
 set clock_tap_span      500.0
 set clock_free_tap_span 900.0
@@ -127,11 +128,18 @@ set clock_pad_delay      0.22
 # Hold margin (ns) of the repair after the tree, in each mode and corner
 set hold_margin 0.10
 
+# Margins (percent of the limit) of the repair on global routes
+set route_slew_margin 25
+set route_cap_margin  20
+
 # Margins of the ECO's repair on extracted parasitics: slack (ns) for hold,
 # percent of the limit for slew and capacitance
 set eco_hold_margin  0.10
 set eco_slew_margin  10
 set eco_cap_margin   10
+
+# Cells within this reach of a new or moved cell have their nets routed again
+set eco_neighbour_reach 2.0
 
 # Resistance (kohm) and capacitance (pF) per micron of each routing layer,
 # the installed sky130hd platform's values correlated to extraction. Global

@@ -16,6 +16,10 @@ if {$corner eq "none"} {
     read_db $build_dir/final.odb
     read_liberty $lib_slow
     read_liberty $sram_lib_runtime
+
+    # The written constraints name the reference register that the port
+    # budgets count from, which is chosen from the arrivals at reading
+    extract_parasitics -ext_model_file [dict get $extraction_rules slow]
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
 
@@ -38,10 +42,10 @@ if {![dict exists $corner_libs $corner]} {
 read_db $build_dir/final.odb
 read_liberty [dict get $corner_libs $corner]
 read_liberty $sram_lib_runtime
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 write_spef $view_dir/${design_name}_$corner.spef
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $view_dir/${design_name}_$corner.lib
