@@ -203,15 +203,20 @@ global_route -end_incremental -congestion_report_file $report_dir/7_eco_congesti
 filler_placement $fill_cells
 global_connect
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1} message]} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$stopped} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {$attempt > 3 || [llength $pins] == 0} {
         error "eco: detailed route stopped: $message"
     }
     foreach {match pin_name} $pins {
-        set pin_name [string map {\\ {}} $pin_name]
         set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
         set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
         if {$inst eq "NULL"} {
             error "eco: no cell $inst_name for DRT-1231"
         }
