@@ -129,7 +129,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 # The ECO stage repairs slew, load and hold on the routed database with
 # parasitics extracted at the slow corner, routes the changed nets again,
 # and reports the result in both modes
-ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl flow/net_names.tcl \
+ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/net_names.tcl \
               flow/corner_timing.tcl flow/report_timing.tcl \
               constraints/func.sdc constraints/shift.sdc $(SETTINGS)
 
@@ -141,6 +141,12 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	    || { tail -20 $(LOGS)/7_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -20 $(LOGS)/7_eco.log; exit 1; }
 	@grep '^eco:' $(LOGS)/7_eco.log
+	input=7_eco_placed; for attempt in 1 2 3 4; do \
+	    log=$(LOGS)/7_eco_route_$$attempt.log; \
+	    ECO_ROUTE_INPUT=$$input $(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && break; \
+	    grep -q '^eco_route: retry' $$log && [ $$attempt -lt 4 ] || { tail -20 $$log; exit 1; }; \
+	    grep '^eco_route:' $$log; input=7_eco_retry; \
+	done
 	for round in func:slow func:fast shift:slow shift:fast; do \
 	    mode=$${round%%:*}; corner=$${round#*:}; \
 	    TIMING_STAGE=7_eco TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl \

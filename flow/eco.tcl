@@ -137,54 +137,6 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
-# The cells that abut a new or moved cell get new pin access, and a kept
-# wire that ends on an old access point stops the router (DRT-1231, run 05).
-# Their nets are routed again too.
-set moved_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    lappend moved_boxes [$inst getBBox]
-}
-set reach      [expr {round($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set bin_width  [expr {20 * $reach}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
-        dict lappend bins "[$box yMin],$bin" $inst
-    }
-}
-set neighbours 0
-foreach box $moved_boxes {
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set near {}
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-        for {set bin [expr {$x0 / $bin_width}]} {$bin <= $x1 / $bin_width} {incr bin} {
-            if {[dict exists $bins "$y,$bin"]} {
-                lappend near {*}[dict get $bins "$y,$bin"]
-            }
-        }
-    }
-    foreach inst $near {
-        set inst_box [$inst getBBox]
-        if {[$inst_box xMax] < $x0 || [$inst_box xMin] > $x1} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-                dict set changed [$net getName] $net
-                incr neighbours
-            }
-        }
-    }
-}
-puts "eco: $neighbours nets of neighbouring cells"
-
 foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -193,56 +145,8 @@ foreach net [dict values $changed] {
 puts "eco: after repair, [violation_counts], [dict size $changed] nets to route"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 
-# ==============================================================================
-# Routing
-# ==============================================================================
-
-# Should the router still stop on a pin without access (DRT-1231), that
-# pin's nets lose their wires and it runs again, three times at most. In
-# run 05 destroying every signal wire instead stalled at 1,932 violations.
+# Fill goes in before detailed routing, which eco_route.tcl runs in
+# sessions of its own
 filler_placement $fill_cells
 global_connect
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set stopped [catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$stopped} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt > 3 || [llength $pins] == 0} {
-        error "eco: detailed route stopped: $message"
-    }
-    foreach {match pin_name} $pins {
-        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: no cell $inst_name for DRT-1231"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "eco: attempt $attempt stopped at $pin_name, its cell's nets routed again"
-    }
-}
-
-# Diodes where the new routes break the antenna rules, then those nets again
-for {set round 0} {$round < 3} {incr round} {
-    set antenna_nets [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
-    if {![string is integer -strict $antenna_nets]} {
-        error "check_antennas returned '$antenna_nets', not a count"
-    }
-    puts "eco: antenna round $round, $antenna_nets nets"
-    if {$antenna_nets == 0} break
-    remove_fillers
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
-}
-
-write_db $build_dir/7_eco.odb
+write_db $build_dir/7_eco_placed.odb

@@ -138,9 +138,6 @@ set eco_hold_margin  0.10
 set eco_slew_margin  10
 set eco_cap_margin   10
 
-# Cells within this reach of a new or moved cell have their nets routed again
-set eco_neighbour_reach 2.0
-
 # Resistance (kohm) and capacitance (pF) per micron of each routing layer,
 # the installed sky130hd platform's values correlated to extraction. Global
 # route estimates need the lower layers too: clock drops ran on met1 and met2.
