@@ -141,10 +141,10 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	    || { tail -20 $(LOGS)/7_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -20 $(LOGS)/7_eco.log; exit 1; }
 	@grep '^eco:' $(LOGS)/7_eco.log
-	input=7_eco_placed; for attempt in 1 2 3 4; do \
+	input=7_eco_placed; for attempt in 1 2 3 4 5 6; do \
 	    log=$(LOGS)/7_eco_route_$$attempt.log; \
 	    ECO_ROUTE_INPUT=$$input $(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && break; \
-	    grep -q '^eco_route: retry' $$log && [ $$attempt -lt 4 ] || { tail -20 $$log; exit 1; }; \
+	    grep -q '^eco_route: retry' $$log && [ $$attempt -lt 6 ] || { tail -20 $$log; exit 1; }; \
 	    grep '^eco_route:' $$log; input=7_eco_retry; \
 	done
 	for round in func:slow func:fast shift:slow shift:fast; do \

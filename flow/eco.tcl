@@ -48,10 +48,14 @@ puts "eco: before, [violation_counts]"
 
 # Location and master of every cell, and the pins of every net, before the
 # repair, to find the cells that moved and the nets that changed
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc placement_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $snapshot
 }
+set before [placement_snapshot]
 set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
@@ -66,18 +70,12 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 
-# Repair leaves the SRAM outputs over their 27.6 fF load limit, so each one
-# over it gets a buffer at the pin that drives the rest of the net
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set capacitance_report [sta::redirect_string_end]
-set macro_output_buffer sky130_fd_sc_hd__buf_4
-set macro_buffers 0
-set buffered {}
-foreach line [split $capacitance_report "\n"] {
-    if {![regexp {^(\S+)/(dout[01]\[\d+\])\s} $line -> inst_name pin_name]} continue
-    if {"$inst_name/$pin_name" in $buffered} continue
-    lappend buffered "$inst_name/$pin_name"
+# A buffer beside an SRAM pin: on an output it drives the rest of the net,
+# on an input it takes the pin alone
+set macro_pin_buffer sky130_fd_sc_hd__buf_4
+set macro_buffers    0
+proc buffer_macro_pin {inst_name pin_name} {
+    global block macro_pin_buffer macro_buffers
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ {\[} ] {\]}} $inst_name]]
@@ -85,35 +83,78 @@ foreach line [split $capacitance_report "\n"] {
     if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
         error "eco: no net at $inst_name/$pin_name"
     }
-    set iterm [$inst findITerm $pin_name]
-    set load_net [$iterm getNet]
-    set name "macro_output_buffer_[incr macro_buffers]"
+    set iterm   [$inst findITerm $pin_name]
+    set far_net [$iterm getNet]
+    set name    "macro_pin_buffer_[incr macro_buffers]"
     set pin_net [odb::dbNet_create $block "${name}_net"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_output_buffer] $name]
+    set buffer  [odb::dbInst_create $block [[ord::get_db] findMaster $macro_pin_buffer] $name]
     $iterm disconnect
     $iterm connect $pin_net
-    [$buffer findITerm A] connect $pin_net
-    [$buffer findITerm X] connect $load_net
+    if {[$iterm isOutputSignal]} {
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm X] connect $far_net
+    } else {
+        [$buffer findITerm A] connect $far_net
+        [$buffer findITerm X] connect $pin_net
+    }
     lassign [$iterm getAvgXY] found x y
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
 }
-puts "eco: $macro_buffers buffers at SRAM outputs"
 
-# Only new and resized cells move; every other placed cell is locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Repair leaves SRAM outputs over their 27.6 fF load limit, and SRAM inputs
+# at the slew limit: addr0[6] of a page A macro read 1.002 ns at ss in run
+# 06. Inputs are taken from 0.9 ns, a tenth inside the limit.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set max_transition 1.0
+set_max_transition [expr {0.9 * $max_transition}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $max_transition [current_design]
+
+set buffered {}
+foreach line [split "$capacitance_report\n$slew_report" "\n"] {
+    if {![regexp {^(\S+u_macro)/((?:dout[01]|addr[01]|din0|wmask0)\[\d+\]|csb[01]|web0)\s} $line -> inst_name pin_name]} continue
+    if {"$inst_name/$pin_name" in $buffered} continue
+    lappend buffered "$inst_name/$pin_name"
+    buffer_macro_pin $inst_name $pin_name
+}
+puts "eco: $macro_buffers buffers at SRAM pins"
+
+# Only new and resized cells move; every cell as placed in the reference
+# is locked
+proc legalize {reference} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $reference $name]} continue
+        if {[dict get $reference $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize $before
+
+# Legalization can carry a new buffer far from the wire that repair put it
+# on: in run 06 a clkbuf_1 ended 270 um down a column channel and drove
+# 125 fF to a port buffer, 2.3 ns of slew at ss. A second repair sees the
+# moved cells on placement estimates, the rest on the extracted parasitics.
+set legalized [placement_snapshot]
+estimate_parasitics -placement
+read_spef $build_dir/6_route_slow.spef
+puts "eco: after legalization, [violation_counts]"
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports test_mode]
+legalize $legalized
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again
@@ -137,6 +178,22 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
+# Pin access is worked out afresh in each session, and a kept wire that
+# ends on an access point no longer offered stops the router (DRT-1231).
+# Every such stop in run 05, its trials and run 06 was on the reset pin of
+# a scan flop, so the reset nets are routed again too.
+set reset_nets 0
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {![dict exists $changed [$net getName]]} {
+        dict set changed [$net getName] $net
+        incr reset_nets
+    }
+}
+puts "eco: $reset_nets reset nets"
+
 foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -105,10 +105,11 @@ set clock_buffer      sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 
 # Fanout and width of each level: sinks per leaf, leaves per tap, ring taps
-# per group and branches per spine buffer. Leaves 350 um wide gave 172 ps of
-# clock-pin slew at typical in run 05, against the limit of 150.
+# per group and branches per spine buffer. Leaves of 24 sinks over up to
+# 350 um gave 172 ps of clock-pin slew at typical in run 05, and over up to
+# 250 um still 173 ps on 92 pins in run 06, against the limit of 150.
 set clock_leaf_size     24
-set clock_leaf_span     250.0
+set clock_leaf_span     170.0
 set clock_tap_size      4
 set clock_tap_span      500.0
 set clock_free_tap_span 900.0
