@@ -192,7 +192,11 @@ carries the slow reports' misses.
 
 The flow's own stage timing after routing reads hold misses of up to 0.123 ns
 at ff, among them paths from scan_in in func, that sign-off does not find; the
-cause of the difference was not traced. clk_main insertion delay (3.632 ns
+cause of the difference was not traced. The flow's extraction of the ECO
+database gave no wire capacitance to net8730 and net5555, two nets that the ECO
+routed and that carry the slew miss, although both have wires in the database;
+only those two nets were examined. The flow's reports after the ECO therefore
+did not show that miss. clk_main insertion delay (3.632 ns
 against 3.0) and skew (0.844 ns against 0.6) and the rd_clk pin (3.872 ns
 against 3.5) stay over the specification's caps at ss. The hand-off views were
 not built in this run.

@@ -14,73 +14,77 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 05: the eight histogram pages in four
+The picture shows the routed layout of run 06: the eight histogram pages in four
 quadrant columns at the north, the two gain macros in the gain row, and the lanes,
 serializers and correction pipelines in the south band.
 
 ## Targets and results
 
 The table below holds the specification's targets against the measured results
-of run 05, which runs/05_make_signoff.rst records. That run is `make signoff` in
-a fresh clone of commit 4287431. It stopped twice and was run again in the same
-clone after each fix. The first fix (1ab227e) mended the ECO script, and make
-rebuilt only the ECO stage. The second (258111c) made finish take the routed
-database again, after the ECO's detailed route ended with 1,932 violations, and
-make rebuilt finish and ran the checks. make found every earlier stage up to date
-by the content of its inputs each time. The sign-off figures come from that
-run's sign-off command and the clock figures from scripts/clock_report.tcl in the
-same run on the sign-off parasitics. Figures that rest on the SRAM's
-typical-only Liberty view are estimates.
+of run 06, which runs/06_eco_in_chain.rst records. That run is
+`SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit 650c161, run once
+from an empty build folder to the end without a stop, with the ECO stage in the
+chain. The sign-off figures come from that run's sign-off command and the clock
+figures from scripts/clock_report.tcl in the same run on the sign-off
+parasitics. Figures that rest on the SRAM's typical-only Liberty view are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_main setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 at 12.5 ns | +2.628 ns in func | sign-off, run 05 |
-| hold at ss, tt and ff, both modes | slack >= 0 | func met at every corner (+0.036 ns at ff), shift -0.471 ns at ss on 4 endpoints | sign-off, run 05, open |
-| shift-mode ports | the tester's 20 ns budgets | scan_en to scan_out -3.865 ns at ss on 8 ports | sign-off, run 05, open |
-| insertion delay, clk_main sinks | <= 3.0 ns | 3.606 ns at ss, 1.354 ns at ff | clock report, run 05, open |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.413 ns, clk_rd 3.473 ns, lane_clk 3.217 ns, rd_clk 3.763 ns | clock report, run 05, rd_clk open |
-| skew within a domain and on crossings | <= 0.6 ns | at ss clk_main 0.802 ns, clk_adc 0.511 ns, every crossing within 0.338 ns; all within 0.324 ns at ff | clock report, run 05, clk_main open |
+| clk_main setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 at 12.5 ns | +2.712 ns in func | sign-off, run 06 |
+| hold at ss, tt and ff, both modes | slack >= 0 | met at every corner in both modes, worst +0.014 ns at ff | sign-off, run 06 |
+| shift-mode ports | the tester's 20 ns budgets | met, setup +6.658 ns at ss | sign-off, run 06 |
+| slew and load | 1.0 ns, the cells' and SRAM's load limits | 3 pins over at ss (2.30 ns worst), 1 pin over its load limit | sign-off, run 06, open |
+| clock-pin slew at typical | <= 150 ps | 172.9 ps on 92 pins | sign-off, run 06, open |
+| insertion delay, clk_main sinks | <= 3.0 ns | 3.632 ns at ss | clock report, run 06, open |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.413 ns, clk_rd 3.333 ns, lane_clk 3.481 ns, rd_clk 3.872 ns | clock report, run 06, rd_clk open |
+| skew within a domain and on crossings | <= 0.6 ns | at ss clk_main 0.844 ns, clk_adc 0.315 ns, every crossing within 0.324 ns; the fast corner meets every item | clock report, run 06, clk_main open |
 | throughput | 4 events per cycle | 4.0 | bench workload |
-| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 53,870 placed | run 01, run 05 |
-| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, 45.97% at floorplan | run 05 |
-| signal layers | met1 to met4 | no signal wire on met5 | check_floorplan and sign-off, run 05 |
-| static drop per rail | <= 3% | 0.05% (estimate, fed over every met5 strap) | sign-off, run 05 |
-| power at the workload | none | 130.8 mW (estimate, typical-only SRAM view) | sign-off, run 05 |
-| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | sign-off, run 05 |
+| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 54,001 placed | run 01, run 06 |
+| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, 45.97% at floorplan | run 06 |
+| signal layers | met1 to met4 | no signal wire on met5 | check_floorplan and sign-off, run 06 |
+| static drop per rail | <= 3% | 0.05% (estimate, fed over every met5 strap) | sign-off, run 06 |
+| power at the workload | none | 131.9 mW (estimate, typical-only SRAM view) | sign-off, run 06 |
+| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | sign-off, run 06 |
 
 ## Status
 
-The block is not signed off. Run 05's sign-off command ended with
-`SIGNOFF OPEN`: 26 checks passed, among them bench, gate-level simulation,
-coverage (98.4% of lines, 98.2% of branches), mutants (26 of 30 and 19 of 20),
-equivalence, crossings, routing, antenna, DRC, LVS, power and static drop, and
-every functional-mode setup and hold item. Three checks are open, each with a row in
-signoff/pending: electrical (slew over 1.0 ns at ss on 876 routed pins, two gain
-SRAM outputs over their load limit), slack (shift-mode scan_en to scan_out and
-four shift hold endpoints from scan_in into the ring) and clocks (clock-pin slew
-at typical 172 ps against 150, shift port skew 1.62 ns against 1.5). The run wrote
+The block is not signed off. Run 06's sign-off command ended with
+`SIGNOFF FAIL`: 26 checks passed, among them bench, gate-level simulation,
+coverage (98.4% of lines, 98.2% of branches), mutants, equivalence, crossings,
+routing, antenna, DRC, LVS, power and static drop. Every setup, hold, recovery,
+removal and pulse-width item passed in both modes at all three corners, and the
+slack check failed only because its pending row, written for run 05's misses,
+no longer had a miss under it. Two checks were open with rows in signoff/pending:
+electrical (one ECO buffer that legalization moved 270 um from its wire drove
+125 fF, 2.30 ns of slew at ss, and one SRAM address pin read 1.002 ns) and clocks
+(clock-pin slew at typical 172.9 ps on 92 pins against 150). The run wrote
 runs/signoff.csv.
 
-The project's own checks in the same run passed the fast-corner clock reports and
-the divider-phase, four-state and scan-flush simulations on the final netlist. The
-slow-corner clock reports fail on clk_main insertion and skew and on the rd_clk
-pin, as the table shows, and the arrival summary fails with them. The floorplan
-check crashed in the run on a wire method that this OpenROAD lacks; it was mended
-after the run and, run by hand on run 05's final database, passed every item and
-failed its layer item when told that met3 is the top layer.
+The project's own checks in the same run passed the fast-corner clock reports,
+the divider-phase, four-state and scan-flush simulations on the final netlist,
+and the floorplan check. The slow-corner clock reports fail on clk_main
+insertion and skew and on the rd_clk pin, as the table shows, and the arrival
+summary fails with them. These stand as own rows in signoff/pending.
+
+Commit 763a8e7 came after run 06. It makes the ECO repair again after
+legalization, buffer SRAM inputs from 0.9 ns, and route the reset nets again
+ahead of the retry on DRT-1231; it narrows the clock leaves to 170 um; and it
+removes the pending rows for slack, electrical, clocks and the ECO, whose
+misses it is meant to mend. It had not been through a full run when this README
+was written, so the figures above are run 06's.
 
 The RTL is frozen at commit 20af8dc. Synthesis at rate-counter width 12 gives
 366,967 um2 of cells, 417,311 um2 after scan replacement, and 2,845,385 um2 of
 macros. At 46% utilization and 1.5:1 that gives a core of 3,261.86 x 2,176.00 um.
 
-The open items, in order of work: the ECO stage's routing, whose
-detailed route did not converge in run 05, so that its repair of slew, SRAM
-output load and hold reaches the layout; the scan_en to scan_out path in shift,
-which should take scan_en from the port buffer and not from the end of the flops'
-buffer chain; the shift hold from scan_in into the ring; and the clk_main tree,
-whose root runs along the rows come out partly on met1 after detailed routing.
-The layout and every figure above are from run 05, built from commit 258111c;
-later commits change only documents and the floorplan check.
+The open items, in order of work: the clk_main tree, whose insertion delay and
+skew are over the specification's caps at ss (its root runs along the rows come
+out partly on met1 after detailed routing, and the trunk has six levels); the
+rd_clk pin's insertion delay; and the flow's own extraction of the ECO
+database, which gave no wire capacitance to the two ECO-routed nets examined
+(net8730 and net5555 of run 06), so that the flow's reports after the ECO
+missed the slew that sign-off found on them.
 
 ## Tools
 
