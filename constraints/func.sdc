@@ -74,7 +74,11 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
 # ==============================================================================
 # Electrical
 # ==============================================================================
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# A timing model written with a driving cell counts that cell into every
+# arc, which makes hold at the next level look better than it is.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_transition 1.0 [current_design]
 

@@ -44,7 +44,8 @@ read_liberty [dict get $corner_libs $corner]
 read_liberty $sram_lib_runtime
 
 extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-set ::clock_tree_built 1
+set ::clock_tree_built   1
+set ::timing_model_view  1
 read_sdc constraints/func.sdc
 write_spef $view_dir/${design_name}_$corner.spef
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
