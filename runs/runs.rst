@@ -26,19 +26,21 @@ Area is the standard-cell and macro area over the core.
    04b   ECO stage on 04a, trial            ECO          +0.744    0.000     -0.083    0         n/a    n/a
    05    relays, ECO, make signoff          GDS          -3.865    n/a       -0.471    0         0      47.9%
    06    constraints after parasitics, ECO  GDS          +2.712    n/a       +0.014    0         0      48.0%
+   07    second ECO repair, SRAM, resets    GDS          +2.477    n/a       +0.013    0         0      48.0%
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
-03_clock_tree_and_routing.rst, 04_clock_rows_and_eco.rst, 05_make_signoff.rst
-and 06_eco_in_chain.rst. The rows of runs 03 to 06 that reached GDS or the ECO give
-the sign-off command's figures, with setup and hold the worst over both modes and
-all corners. The failed first routing of run 03 stopped on output hold at the
+03_clock_tree_and_routing.rst, 04_clock_rows_and_eco.rst, 05_make_signoff.rst,
+06_eco_in_chain.rst and 07_second_eco_repair.rst. The rows of runs 03 to 07
+that reached GDS or the ECO give the sign-off command's figures, with setup and
+hold the worst over both modes and all corners. The failed first routing of run 03 stopped on output hold at the
 forwarded clocks. Run 04b gives only the checks that ran on the ECO's result.
 Run 05's worst setup is the shift-mode path from scan_en to the scan outputs;
 its functional setup is +2.628 ns and its functional hold is met. Run 06 met
 every setup and hold item in both modes at all corners; its worst hold is func
-at ff. The sign-off command gives no total negative slack, so that column reads
-n/a for runs 05 and 06. runs/signoff.csv holds the figures of run 06 as the
-sign-off command recorded them.
+at ff. Run 07 did the same, with its worst hold at ff in both modes. The
+sign-off command gives no total negative slack, so that column reads n/a for
+runs 05 to 07. runs/signoff.csv holds the figures of run 07 as the sign-off
+command recorded them.
 
-runs/layout.png is drawn by scripts/layout_picture.py from run 06's final.gds.
+runs/layout.png is drawn by scripts/layout_picture.py from run 07's final.gds.

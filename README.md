@@ -14,15 +14,15 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 06: the eight histogram pages in four
+The picture shows the routed layout of run 07: the eight histogram pages in four
 quadrant columns at the north, the two gain macros in the gain row, and the lanes,
 serializers and correction pipelines in the south band.
 
 ## Targets and results
 
 The table below holds the specification's targets against the measured results
-of run 06, which runs/06_eco_in_chain.rst records. That run is
-`SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit 650c161, run once
+of run 07, which runs/07_second_eco_repair.rst records. That run is
+`SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit 4c9e24b, run once
 from an empty build folder to the end without a stop, with the ECO stage in the
 chain. The sign-off figures come from that run's sign-off command and the clock
 figures from scripts/clock_report.tcl in the same run on the sign-off
@@ -31,60 +31,65 @@ estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_main setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 at 12.5 ns | +2.712 ns in func | sign-off, run 06 |
-| hold at ss, tt and ff, both modes | slack >= 0 | met at every corner in both modes, worst +0.014 ns at ff | sign-off, run 06 |
-| shift-mode ports | the tester's 20 ns budgets | met, setup +6.658 ns at ss | sign-off, run 06 |
-| slew and load | 1.0 ns, the cells' and SRAM's load limits | 3 pins over at ss (2.30 ns worst), 1 pin over its load limit | sign-off, run 06, open |
-| clock-pin slew at typical | <= 150 ps | 172.9 ps on 92 pins | sign-off, run 06, open |
-| insertion delay, clk_main sinks | <= 3.0 ns | 3.632 ns at ss | clock report, run 06, open |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.413 ns, clk_rd 3.333 ns, lane_clk 3.481 ns, rd_clk 3.872 ns | clock report, run 06, rd_clk open |
-| skew within a domain and on crossings | <= 0.6 ns | at ss clk_main 0.844 ns, clk_adc 0.315 ns, every crossing within 0.324 ns; the fast corner meets every item | clock report, run 06, clk_main open |
+| clk_main setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 at 12.5 ns | +2.477 ns in func | sign-off, run 07 |
+| hold at ss, tt and ff, both modes | slack >= 0 | met at every corner in both modes, worst +0.013 ns at ff | sign-off, run 07 |
+| shift-mode ports | the tester's 20 ns budgets | met, output setup +6.658 ns at ss | sign-off, run 07 |
+| slew and load | 1.0 ns, the cells' and SRAM's load limits | 14 pins over at ss on two nets (1.018 ns worst), no pin over its load limit | sign-off, run 07, open |
+| clock-pin slew at typical | <= 150 ps | 151.9 ps, 24 of 7,992 pins over | sign-off, run 07, open |
+| insertion delay, clk_main sinks | <= 3.0 ns | 3.736 ns at ss | clock report, run 07, open |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.424 ns, clk_rd 3.554 ns, lane_clk 3.517 ns, rd_clk 3.895 ns | clock report, run 07, clk_rd, lane_clk and rd_clk open |
+| skew within a domain and on crossings | <= 0.6 ns | at ss clk_main 0.894 ns, clk_adc 0.432 ns, every crossing within 0.370 ns; the fast corner meets every item | clock report, run 07, clk_main open |
 | throughput | 4 events per cycle | 4.0 | bench workload |
-| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 54,001 placed | run 01, run 06 |
-| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, 45.97% at floorplan | run 06 |
-| signal layers | met1 to met4 | no signal wire on met5 | check_floorplan and sign-off, run 06 |
-| static drop per rail | <= 3% | 0.05% (estimate, fed over every met5 strap) | sign-off, run 06 |
-| power at the workload | none | 131.9 mW (estimate, typical-only SRAM view) | sign-off, run 06 |
-| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | sign-off, run 06 |
+| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 54,067 placed | run 01, run 07 |
+| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, 45.97% at floorplan | run 07 |
+| signal layers | met1 to met4 | no signal wire on met5 | check_floorplan and sign-off, run 07 |
+| static drop per rail | <= 3% | 0.05% (estimate, fed over every met5 strap) | sign-off, run 07 |
+| power at the workload | none | 133.4 mW (estimate, typical-only SRAM view) | sign-off, run 07 |
+| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | sign-off, run 07 |
 
 ## Status
 
-The block is not signed off. Run 06's sign-off command ended with
-`SIGNOFF FAIL`: 26 checks passed, among them bench, gate-level simulation,
+The block is not signed off. Run 07's sign-off command ended with
+`SIGNOFF FAIL`: 27 checks passed, among them bench, gate-level simulation,
 coverage (98.4% of lines, 98.2% of branches), mutants, equivalence, crossings,
-routing, antenna, DRC, LVS, power and static drop. Every setup, hold, recovery,
-removal and pulse-width item passed in both modes at all three corners, and the
-slack check failed only because its pending row, written for run 05's misses,
-no longer had a miss under it. Two checks were open with rows in signoff/pending:
-electrical (one ECO buffer that legalization moved 270 um from its wire drove
-125 fF, 2.30 ns of slew at ss, and one SRAM address pin read 1.002 ns) and clocks
-(clock-pin slew at typical 172.9 ps on 92 pins against 150). The run wrote
-runs/signoff.csv.
+slack, routing, antenna, DRC, LVS, power and static drop. Every setup, hold,
+recovery, removal and pulse-width item passed in both modes at all three
+corners. Two checks failed. Electrical failed on 14 pins over the 1.0 ns slew
+limit at ss: twelve on one net from a placement buffer to the port buffer of
+cfg_out_data[14], at 1.018 ns, and the port buffer of rd_data[20] at 1.005 ns.
+Clocks failed on the clock-pin slew at typical, 151.9 ps against 150 on 24
+pins. The run wrote runs/signoff.csv. Both misses are listed in
+signoff/pending after the run.
 
 The project's own checks in the same run passed the fast-corner clock reports,
 the divider-phase, four-state and scan-flush simulations on the final netlist,
 and the floorplan check. The slow-corner clock reports fail on clk_main
-insertion and skew and on the rd_clk pin, as the table shows, and the arrival
-summary fails with them. These stand as own rows in signoff/pending.
-
-Commit 763a8e7 came after run 06. It makes the ECO repair again after
-legalization, buffer SRAM inputs from 0.9 ns, and route the reset nets again
-ahead of the retry on DRT-1231; it narrows the clock leaves to 170 um; and it
-removes the pending rows for slack, electrical, clocks and the ECO, whose
-misses it is meant to mend. It had not been through a full run when this README
-was written, so the figures above are run 06's.
+insertion and skew, the clk_rd flops and both forwarded-clock pins, as the table
+shows, and the arrival summary fails with them. These stand as own rows in
+signoff/pending.
 
 The RTL is frozen at commit 20af8dc. Synthesis at rate-counter width 12 gives
 366,967 um2 of cells, 417,311 um2 after scan replacement, and 2,845,385 um2 of
 macros. At 46% utilization and 1.5:1 that gives a core of 3,261.86 x 2,176.00 um.
 
-The open items, in order of work: the clk_main tree, whose insertion delay and
-skew are over the specification's caps at ss (its root runs along the rows come
-out partly on met1 after detailed routing, and the trunk has six levels); the
-rd_clk pin's insertion delay; and the flow's own extraction of the ECO
-database, which gave no wire capacitance to the two ECO-routed nets examined
-(net8730 and net5555 of run 06), so that the flow's reports after the ECO
-missed the slew that sign-off found on them.
+The open items, in order of work, follow.
+
+1. The clock tree's latency. The longest clk_main paths pass six clkbuf_16
+   levels and the gate, each level 0.42 to 0.71 ns at ss, where the plan's
+   budget has four. Run 07's record gives the path and two trials on the trunk
+   and the taps that did not bring it down. Gates beside their sinks without
+   a tap level, or a third clock row north of the page B row, are the next
+   trials.
+2. The slew on the cfg_out_data[14] and rd_data[20] port-buffer nets, which the
+   ECO's repair left over its target.
+3. The clock-pin slew on 24 pins at typical.
+4. The flow's stage timing after routing, which extracts in the session and
+   reads hold misses of up to 0.205 ns in func that sign-off does not find. The
+   same session with sign-off's SPEF read in finds none (run 07's record,
+   section 7).
+5. The per-corner Liberty timing views from `make views`, which have no arc
+   for the ports timed on the forwarded clocks (the lane and readout ports).
+   Until they do, those interfaces are timed from the netlist and SPEF views.
 
 ## Tools
 
