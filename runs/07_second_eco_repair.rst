@@ -90,7 +90,9 @@ The sign-off command ended as below.
 
 Every setup, hold, recovery, removal, pulse-width and period item passed in
 both modes at all three corners. The two failed checks had no pending row,
-since commit 763a8e7 had removed the rows that they failed on in run 06.
+since commit 763a8e7 had removed the rows that they failed on in run 06. The
+rows were written after the run, and ``signoff run --only electrical,clocks`` on
+the same build then read both checks as OPEN.
 
 The table below sets run 07 beside run 06. The first eleven rows are the
 sign-off command's figures, and the last five the project's clock report at ss
@@ -173,8 +175,9 @@ below.
 
 Each clkbuf_16 level costs 0.42 to 0.71 ns at ss, because each drives 0.10 to
 0.31 pF, most of it wire. The path has six buffer levels and the gate. The
-budget of the Architecture plan, section 8, has four, with no tap level, and
-takes 0.42 ns/mm for the spine, where this trunk reaches the east spines at
+budget of the Architecture plan, section 8, counts a root, a spine, the gate
+and a leaf, with no relay, tap or delay level, and takes 0.42 ns/mm for the
+spine, where this trunk reaches the east spines at
 about 0.75 ns/mm. Before padding, the latest branches were those of the
 pipeline and bank clock gates of groups 2 and 3 and the free branch at the
 east end of the spine row. Their taps stand on the clock row and drive leaves

@@ -59,7 +59,8 @@ limit at ss: twelve on one net from a placement buffer to the port buffer of
 cfg_out_data[14], at 1.018 ns, and the port buffer of rd_data[20] at 1.005 ns.
 Clocks failed on the clock-pin slew at typical, 151.9 ps against 150 on 24
 pins. The run wrote runs/signoff.csv. Both misses are listed in
-signoff/pending after the run.
+signoff/pending after the run, and `signoff run --only electrical,clocks` on the
+same build then read both checks as OPEN.
 
 The project's own checks in the same run passed the fast-corner clock reports,
 the divider-phase, four-state and scan-flush simulations on the final netlist,
@@ -76,7 +77,7 @@ The open items, in order of work, follow.
 
 1. The clock tree's latency. The longest clk_main paths pass six clkbuf_16
    levels and the gate, each level 0.42 to 0.71 ns at ss, where the plan's
-   budget has four. Run 07's record gives the path and two trials on the trunk
+   budget counts a root, a spine, the gate and a leaf. Run 07's record gives the path and two trials on the trunk
    and the taps that did not bring it down. Gates beside their sinks without
    a tap level, or a third clock row north of the page B row, are the next
    trials.
