@@ -226,8 +226,34 @@ parasitics that extraction leaves in the session, against those that the same
 extraction gives through a SPEF file. The stage timing script still extracts
 in the session. The ECO reads a SPEF and so sees sign-off's figures.
 
-8. Unchecked and open
-=====================
+8. Trial 07a: sizing up the drivers left over the target
+========================================================
+
+A trial on a copy of run 07's build ran the ECO again with one more step after
+its second repair: every buffer up to buf_8 that drives a net still over the
+ECO's 0.9 ns target is swapped for a buf_12. It then ran ``make gds`` and
+``signoff run --only electrical,clocks,slack,routing,antenna`` on the result.
+The ECO's lines read as below.
+
+::
+
+   eco: after legalization, 7 slew, 2 capacitance, hold slack 0.220 ns
+   eco: 5 drivers sized up to sky130_fd_sc_hd__buf_12
+   eco: 217 reset nets
+   eco: after repair, 0 slew, 0 capacitance, hold slack 0.220 ns, 278 nets to route
+
+The ECO routed clean in one session, with antenna rounds of 3, 1 and 0 nets.
+Sign-off passed slack (func setup +2.478 ns at ss, worst hold +0.013 ns at ff),
+routing and antenna, and read the clock-pin slew as in run 07. The port buffer
+of rd_data[20] came under the limit, but the net to cfg_out_data[14] stayed at
+1.018 ns on 13 pins. Its driver place5564 was not sized up, since the ECO reads
+the route stage's parasitics, in which that net carries 190 fF. After the ECO's
+routing it carries 221 fF in sign-off's extraction, so that the ECO's rerouting
+added the last 0.1 ns. The step was not kept. The ECO needs either a margin
+that covers its own rerouting or a check on the routed result.
+
+9. Unchecked and open
+======================
 
 The sign-off command failed electrical and clocks on the misses in section 4,
 and the clock report failed clk_main insertion and skew, the clk_rd flops and

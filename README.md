@@ -82,7 +82,9 @@ The open items, in order of work, follow.
    a tap level, or a third clock row north of the page B row, are the next
    trials.
 2. The slew on the cfg_out_data[14] and rd_data[20] port-buffer nets, which the
-   ECO's repair left over its target.
+   ECO's repair left over its target. A trial that sized up the drivers still
+   over the target mended rd_data[20] only, since the ECO's own rerouting added
+   31 fF to the other net after its repair (run 07's record, section 8).
 3. The clock-pin slew on 24 pins at typical.
 4. The flow's stage timing after routing, which extracts in the session and
    reads hold misses of up to 0.205 ns in func that sign-off does not find. The
