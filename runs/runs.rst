@@ -32,17 +32,17 @@ Area is the standard-cell and macro area over the core.
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
 03_clock_tree_and_routing.rst, 04_clock_rows_and_eco.rst, 05_make_signoff.rst,
-06_eco_in_chain.rst and 07_second_eco_repair.rst. The rows of runs 03 to 07
-that reached GDS or the ECO give the sign-off command's figures, with setup and
-hold the worst over both modes and all corners. The failed first routing of run 03 stopped on output hold at the
-forwarded clocks. Run 04b gives only the checks that ran on the ECO's result, and run 07a only
-slack, electrical, clocks, routing and antenna.
-Run 05's worst setup is the shift-mode path from scan_en to the scan outputs;
-its functional setup is +2.628 ns and its functional hold is met. Run 06 met
-every setup and hold item in both modes at all corners; its worst hold is func
-at ff. Run 07 did the same, with its worst hold at ff in both modes. The
-sign-off command gives no total negative slack, so that column reads n/a for
-runs 05 to 07. runs/signoff.csv holds the figures of run 07 as the sign-off
-command recorded them.
+06_eco_in_chain.rst and 07_second_eco_repair.rst. The rows of runs 03 to 07 that
+reached GDS or the ECO give the sign-off command's figures, with setup and hold
+the worst over both modes and all corners. The failed first routing of run 03
+stopped on output hold at the forwarded clocks. Run 04b gives only the checks
+that ran on the ECO's result, and run 07a only slack, electrical, clocks,
+routing and antenna. Run 05's worst setup is the shift-mode path from scan_en to
+the scan outputs; its functional setup is +2.628 ns and its functional hold is
+met. Run 06 met every setup and hold item in both modes at all corners; its
+worst hold is func at ff. Run 07 did the same, with its worst hold at ff in both
+modes. The sign-off command gives no total negative slack, so that column reads
+n/a for runs 05 to 07. runs/signoff.csv holds the figures of run 07 as the sign-
+off command recorded them.
 
 runs/layout.png is drawn by scripts/layout_picture.py from run 07's final.gds.
