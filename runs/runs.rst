@@ -42,7 +42,7 @@ the scan outputs; its functional setup is +2.628 ns and its functional hold is
 met. Run 06 met every setup and hold item in both modes at all corners; its
 worst hold is func at ff. Run 07 did the same, with its worst hold at ff in both
 modes. The sign-off command gives no total negative slack, so that column reads
-n/a for runs 05 to 07. runs/signoff.csv holds the figures of run 07 as the sign-
-off command recorded them.
+n/a for runs 05 to 07. runs/signoff.csv holds the figures of run 07 as the
+sign-off command recorded them.
 
 runs/layout.png is drawn by scripts/layout_picture.py from run 07's final.gds.
