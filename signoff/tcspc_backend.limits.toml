@@ -74,3 +74,12 @@ output_ns = [0.0, 45.0]
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 4.0
+
+# Outline, frozen with the RTL: core 3,261.86 x 2,176.00 um at 46% of the
+# synthesized cell area after scan replacement plus the ten macros, 1.5:1 with
+# the long side south, and a die margin of 10.12 um east and west and 10.88 um
+# north and south for the pins (die 3,282.10 x 2,197.76 um)
+[[goal]]
+figure = "die_area_um2"
+min = 7213200.0
+max = 7213300.0
