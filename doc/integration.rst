@@ -2,64 +2,256 @@
 TCSPC digital back end: integration notes
 =========================================
 
-1. Hand-off views
+1. Block
+========
+
+The block ``tcspc_backend`` is one flat hard macro in sky130, with the
+sky130_fd_sc_hd cells and ten sky130_sram_2kbyte_1rw1r_32x512_8 macros. Its
+outline is a rectangle of 3,282.10 x 2,197.76 um with the long side south, and
+its core is 3,261.86 x 2,176.00 um, inset by 10.12 um at the west and east
+edges and by 10.88 um at the south and north edges. The
+block takes one main clock, one asynchronous ring clock and two asynchronous
+resets, and forwards two divided clocks to its neighbours. The ports and their
+budgets are those of the interface specification, section 2.
+
+The figures in these notes come from run 07, one uninterrupted ``make signoff``
+at commit 4c9e24b, whose sign-off verdict was FAIL on pin slew. The README gives
+the targets that run 07 misses, and the timing summary gives its timing by clock
+and crossing.
+
+2. Pins
+=======
+
+The pins sit on the edges that the data flow sets. Horizontal edges carry their
+pins on met2 and vertical edges on met3, so that a pin is reached on the layer of
+its track. Every pin is a single shape at the outline. A met2 pin is 0.14 um wide
+and 0.48 um deep, and a met3 pin is 0.30 um wide and 0.80 um deep.
+
+The table below gives the pins of run 07's abstract by edge, with the span of
+their centres along the edge, measured from the south-west corner of the outline.
+
+.. table:: Pins by edge and layer (run 07)
+
+   ======  ======  =====  ======================================  ======================
+   Edge    Layer   Pins   Ports                                   Span of centres (um)
+   ======  ======  =====  ======================================  ======================
+   west    met3    5      test_mode, scan_en, clk_main, sync,     y 1,095.14 to 1,103.30
+                          rst_main_n, from south to north
+   west    met3    32     scan_in[15:0], scan_out[15:0]           y 73.78 to 2,123.98
+   south   met2    400    lane_valid, lane_channel, lane_phase,   x 204.01 to 3,079.01
+                          lane_code, lane_dither
+   south   met2    1      lane_clk                                x 1,641.05
+   east    met3    36     rd_data, rd_valid, rd_last, rd_ready    y 1,199.18 to 1,268.54
+   east    met3    1      rd_clk                                  y 1,270.58
+   north   met2    36     clk_cfg, rst_cfg_n, cfg_in_data,        x 1,600.11 to 1,680.61
+                          cfg_in_frame, cfg_out_data,
+                          cfg_out_frame
+   ======  ======  =====  ======================================  ======================
+
+clk_main enters at y 1,099.22 um, at mid-height of the west edge, beside the sync
+and reset pins that it times. The lane pins are grouped by lane from west to east
+under their quadrant columns, and lane_clk leaves near the middle of the south
+edge. The exact position of each pin is in the LEF abstract (section 8).
+
+Signals are routed on met1 to met4 inside the block. The abstract is written with
+every occupied layer blocked over the whole outline, met5 included, so a chip
+router that reads it routes nothing over the block. The specification leaves met5
+between the block's straps to chip routing, and that use needs an abstract with
+openings between the met5 straps, which ``make views`` does not write at present.
+
+3. Clocks
+=========
+
+3.1 Clock root
+--------------
+
+The clock root is the clk_main pin. The block builds its own tree from that pin
+on two rows, and derives clk_adc (20 MHz) and clk_rd (40 MHz) in clock gates on
+that tree, so no divided clock enters the block. The forwarded clocks lane_clk and
+rd_clk leave from flip-flops beside their pins, clocked from an early branch of
+clk_main. clk_cfg has a tree of its own from its north pin.
+
+3.2 Insertion delay
+-------------------
+
+The specification caps the insertion delay from the clk_main pin at the slow
+corner at 3.0 ns to every clk_main sink and at 3.5 ns to every divided-clock sink
+and forwarded clock pin, and both neighbours are built to the same root budget.
+The chip's clock tree must therefore deliver clk_main to this block's pin with the
+same latency as to its neighbours' pins, and the neighbours must allow for this
+block's own insertion delay where they time against the forwarded clocks.
+
+The table below gives run 07's latency from the clk_main pin, from
+scripts/clock_report.tcl on sign-off's SPEF in the functional mode. The range is
+the early arrival of the earliest sink to the late arrival of the latest, and the
+mean is the mean late arrival of the clk_main flops, from which the port budgets
+count.
+
+.. table:: Insertion delay from the clk_main pin (run 07)
+
+   ==========================  =========================  =========================  =======
+   Sinks                       ss range (ns)              ff range (ns)              Cap
+   ==========================  =========================  =========================  =======
+   clk_main, all sinks         1.452 to 3.736             0.561 to 1.397             3.0
+   clk_main flops, mean        3.348                      1.254                      --
+   clk_adc flops               2.707 to 3.424             0.999 to 1.279             3.5
+   clk_rd flops                3.200 to 3.554             1.188 to 1.320             3.5
+   lane_clk pin                3.181 to 3.517             1.139 to 1.260             3.5
+   rd_clk pin                  3.513 to 3.895             1.272 to 1.410             3.5
+   clk_cfg flops (own pin)     3.506 to 4.385             1.254 to 1.579             none
+   ==========================  =========================  =========================  =======
+
+At ss run 07 misses the 3.0 ns cap on clk_main by 0.74 ns and the 3.5 ns cap on
+clk_rd, lane_clk and rd_clk by up to 0.40 ns, and it meets every cap at ff. Until
+the caps are met the chip's balance must take this block's clk_main latency at ss
+as 3.35 ns mean and 3.74 ns latest, rather than the budget.
+
+The forwarded clocks leave the block at 3.52 ns (lane_clk) and 3.90 ns (rd_clk)
+after the clk_main edge at ss. The lane and readout port budgets of the interface
+specification count from these forwarded edges, so the front end and the
+serializer time their ports on lane_clk and rd_clk as they arrive at them, with
+this latency and their own route added.
+
+4. Resets
+=========
+
+rst_main_n and rst_cfg_n are active low, asserted asynchronously, and released
+through a two-stage synchronizer on their own clock inside the block. They are
+independent, and either may be asserted alone in any cycle. The table below gives
+their minimum lengths, which are the interface specification's (section 9).
+
+.. table:: Reset lengths
+
+   ===========  ===========================  ========================================
+   Reset        Minimum length               Clock that must run during the reset
+   ===========  ===========================  ========================================
+   rst_main_n   32 clk_main cycles (400 ns)  clk_main
+   rst_cfg_n    4 clk_cfg cycles (400 ns)    clk_cfg
+   ===========  ===========================  ========================================
+
+At power-up both resets are asserted while both clocks run, for at least the
+lengths above after the clocks are stable, and they may be released in either
+order. The divided clocks and the forwarded clocks stay low during the main reset
+and restart in the same phase after every release. In run 07's divider-phase
+simulation on the final netlist they restarted 5 clk_main cycles after each
+release of rst_main_n, after resets of 32 to 101 cycles and after scan. The first
+ring packet may start 4 clk_cfg cycles after rst_cfg_n is released, and the first
+three lane conversions after a main reset are dropped.
+
+5. Test mode and scan
+=====================
+
+In scan test, test_mode is 1. Every clock gate is then open, the ring's flip-flops
+are clocked by clk_main, every internal reset net is held inactive, and lane_clk
+and rd_clk are held low. With scan_en at 1 as well, the 16 chains shift on
+clk_main at 20 MHz, each from scan_in[i] to scan_out[i]. No lockup latch is needed,
+because every chain shifts on the one clock. scan_out is 0 whenever scan_en is 0.
+clk_cfg is not used in test mode, and both resets are held inactive by the tester.
+In operation test_mode and scan_en are 0.
+
+The table below gives run 07's chains, traced from the final netlist by the
+scan-flush simulation, which shifted all 7,992 flip-flops intact in 1,076 cycles.
+A chain marked ring holds the ring's flip-flops, which shift on clk_main in test
+mode.
+
+.. table:: Scan chains (run 07)
+
+   =====  ======  =====  =====  ======  =====  =====  ======  =====
+   Chain  Domain  Flops  Chain  Domain  Flops  Chain  Domain  Flops
+   =====  ======  =====  =====  ======  =====  =====  ======  =====
+   0      main    497    6      ring    505    12     main    498
+   1      main    498    7      main    497    13     main    497
+   2      main    497    8      main    498    14     main    498
+   3      ring    505    9      main    498    15     main    498
+   4      main    498    10     ring    506
+   5      ring    505    11     main    497
+   =====  ======  =====  =====  ======  =====  =====  ======  =====
+
+The longest chain has 506 flip-flops, so a load and unload takes 506 shift cycles,
+or 25.3 us at 20 MHz.
+
+6. Supplies
+===========
+
+The block has one supply pair, VPWR and VGND, each drawn as 80 horizontal met5
+straps of 1.6 um over the whole core, from x 10.12 to 3,271.98 um, at a pitch of
+27.2 um, with VPWR and VGND alternating. The straps feed the macros' met4 rings
+and, through met4 straps between the macros, the cells' met1 rails. The drop
+figures below assume that the chip grid feeds every strap on met5.
+
+The specification limits the static drop to 3% per rail and assumes 6 mW for
+each SRAM macro. Run 07's sign-off analysis fed each rail over all 80 of its met5
+strap pins as ideal supplies and took each macro's power from its typical Liberty
+view at the workload, 10.4 mW, which is above the 6 mW assumed. It found a drop
+of 0.051% (0.914 mV) on VGND and 0.050% (0.902 mV) on VPWR, both at a histogram
+macro of the east column. The block's power at the workload was 133.4 mW at tt,
+of which the macros take 104.4 mW. Both figures are estimates, because they rest
+on the SRAM's typical view. The 3% is shared between the block and the chip grid,
+whose own drop to the met5 straps adds to the block's figure.
+
+7. SRAM model caveat
+====================
+
+The SRAM macro has a Liberty view at tt, 1.80 V, 25 C only. Every corner's timing
+reads that view for the ten macros, with a derate of 0.90 early and 1.10 late
+against 0.95 and 1.05 for the kit's cells. Every figure of a path that starts or
+ends at a macro pin, the clk_main latency to the macro clock pins, the power and
+the static drop are therefore estimates. The timing summary marks the slack
+figures that rest on this view.
+
+8. Hand-off views
 =================
 
-The flow writes the views below from the final database. They are built by make
-from the committed sources and are not committed themselves.
+``make finish`` writes the layout, and ``make views`` writes the other views from
+the final database into build/tcspc_backend/views/. None of them is committed. The
+table below lists them as the Makefile and flow/views.tcl name them.
 
 .. table:: Hand-off views
 
-   ======================================  ======================================================
-   File under build/tcspc_backend          Content
-   ======================================  ======================================================
-   final.gds                               layout, with the kit cells and SRAM macros
-   views/tcspc_backend.lef                 abstract with pins, obstructions and supplies
-   views/tcspc_backend_slow.lib            timing view at ss 1.60 V 100 C
-   views/tcspc_backend_typical.lib         timing view at tt 1.80 V 25 C
-   views/tcspc_backend_fast.lib            timing view at ff 1.95 V -40 C
-   views/tcspc_backend.v                   netlist with scan chains and the clock tree
-   views/tcspc_backend_CORNER.spef         parasitics at each corner, with the kit's rules for it
-   views/tcspc_backend.sdc                 functional constraints as the timer read them
-   ======================================  ======================================================
+   ===========================================  =================================================
+   File under build/tcspc_backend               Content
+   ===========================================  =================================================
+   final.gds                                    layout, with the kit cells' and SRAM macros'
+                                                layouts merged in
+   views/tcspc_backend.lef                      abstract with pins, supply straps and
+                                                obstructions
+   views/tcspc_backend_slow.lib                 timing view at ss, 1.60 V, 100 C
+   views/tcspc_backend_typical.lib              timing view at tt, 1.80 V, 25 C
+   views/tcspc_backend_fast.lib                 timing view at ff, 1.95 V, -40 C
+   views/tcspc_backend.v                        netlist without supply pins, with the scan
+                                                chains and the clock tree
+   views/tcspc_backend_slow.spef                parasitics at ss
+   views/tcspc_backend_typical.spef             parasitics at tt
+   views/tcspc_backend_fast.spef                parasitics at ff
+   views/tcspc_backend.sdc                      functional constraints as the timer wrote them
+   ===========================================  =================================================
 
-Each timing view is written in a session that holds its corner alone, so that no
-view takes another corner's clock-to-output times. ``make views`` builds them
-after ``make finish``. The shift-mode constraints are constraints/shift.sdc.
+Each timing view and each SPEF is written in a session that holds its corner
+alone, so that no view takes another corner's delays. The SPEF is extracted by
+OpenRCX with the kit's rules for its corner. The timing views are written without
+the input driving cell, so that a driver at the next level is not counted twice.
 
-The timing views rest on the SRAM's typical-only Liberty view, so their figures
-for paths through the macros are estimates.
+The make flow does not yet write a netlist with supply pins, nor a written copy of
+the shift-mode constraints. The shift mode's constraints are constraints/shift.sdc,
+which sources the sign-off installation's sdc.tcl for its port budgets, so it is
+read where that file is installed.
 
-2. Supplies
-===========
+The views are loaded as follows.
 
-The block has one supply pair, VPWR and VGND, drawn as met5 straps over the whole
-core. The chip grid joins them on met5. Signals use met1 to met4 only, so met5 is
-free for the chip's own routing between the straps. The static drop limit of 3%
-per rail is the specification's for the block and the chip together, so the
-chip's own drop to the block's met5 straps adds to the block's figure.
+* The layout is read in KLayout or Magic as final.gds, whose top cell is
+  ``tcspc_backend``. It holds every kit cell and macro layout, so it streams into
+  the chip without further libraries.
+* The abstract is read after the kit's technology LEF and cell LEF, with
+  ``read_lef views/tcspc_backend.lef`` in OpenROAD, and placed as a block macro.
+* The timing view of each corner is read with ``read_liberty`` in the chip's
+  session of that corner. Its cell is ``tcspc_backend`` in a library named
+  ``tcspc_backend_slow``, ``tcspc_backend_typical`` or ``tcspc_backend_fast``.
+* For a flat timing of the block, the netlist is read with ``read_verilog`` and
+  linked against the kit's Liberty of the corner and the SRAM's typical Liberty,
+  then the SPEF of the same corner is read with ``read_spef``, and then
+  views/tcspc_backend.sdc or constraints/shift.sdc with ``read_sdc``. The clocks
+  are then propagated.
 
-3. Pins and clocks
-==================
-
-The pins sit on the edges that the interface specification names. clk_main enters
-at mid-height of the west edge. The specification caps the tree's insertion delay
-at the slow corner at 3.0 ns to every clk_main sink and 3.5 ns to every
-divided-clock sink and forwarded clock pin. The present layout misses both caps,
-and the README gives its figures. The neighbouring blocks are built to the same
-root budget, so clk_main must reach this block's pin with the same latency as
-theirs, and the chip's clock balance must allow for the block's present
-insertion delay until the caps are met.
-
-lane_clk and rd_clk are generated on the block and leave from flip-flops beside
-their pins. The front end and the serializer must time their ports on these
-clocks, as the budgets in the interface specification give.
-
-4. Resets and test
-==================
-
-rst_main_n and rst_cfg_n are asynchronous and independent, with minimum lengths of
-32 clk_main cycles and 4 clk_cfg cycles. Both should be asserted at power-up while
-the clocks run. In scan test, test_mode and scan_en are 1, clk_main runs at 20 MHz
-and clk_cfg is not used. The 16 chains run from scan_in to scan_out, and scan_out
-is 0 whenever scan_en is 0.
+The timing views hold no arcs for the ports timed on the forwarded clocks (the
+lane and readout ports). Until they do, those two interfaces are timed from the
+netlist and SPEF views with the block's own constraints.
