@@ -3,7 +3,7 @@
 # Integration, simulation and sign-off targets
 # ------------------------------------------------------------------------------
 
-.PHONY: ci sim_checks signoff
+.PHONY: ci sim_checks signoff timing_summary
 
 # Bench, mutants, coverage, the flow through placement and the early sign-off
 ci:
@@ -15,3 +15,13 @@ sim_checks:
 # Every sign-off check on the final layout, then the project's own targets
 signoff: finish
 	scripts/signoff.sh
+
+# doc/timing.rst from the sign-off output in build/ of the run named by
+# RUN, RUN_COMMIT and RUN_DATE, which the build itself does not record
+RUN        ?=
+RUN_COMMIT ?=
+RUN_DATE   ?=
+
+timing_summary:
+	$(PYTHON_EXE) scripts/timing_summary.py --build build --run "$(RUN)" --commit "$(RUN_COMMIT)" \
+	    --date "$(RUN_DATE)" --threads $(THREADS) --output doc/timing.rst
