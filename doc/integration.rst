@@ -15,9 +15,9 @@ resets, and forwards two divided clocks to its neighbours. The ports and their
 budgets are those of the interface specification, section 2.
 
 The figures in these notes come from run 07, one uninterrupted ``make signoff``
-at commit 4c9e24b, whose sign-off verdict was FAIL on pin slew. The README gives
-the targets that run 07 misses, and the timing summary gives its timing by clock
-and crossing.
+at commit 4c9e24b, whose sign-off verdict was FAIL on signal and clock-pin slew.
+The README gives the targets that run 07 misses, and the timing summary gives its
+timing by clock and crossing.
 
 2. Pins
 =======
@@ -232,7 +232,9 @@ OpenRCX with the kit's rules for its corner. The timing views are written withou
 the input driving cell, so that a driver at the next level is not counted twice.
 
 The make flow does not yet write a netlist with supply pins, nor a written copy of
-the shift-mode constraints. The shift mode's constraints are constraints/shift.sdc,
+the shift-mode constraints. Until it does, the netlist with supply pins is written
+from final.odb in OpenROAD with ``write_verilog -include_pwr_gnd``, with the tap
+and fill cells removed as views.tcl removes them. The shift mode's constraints are constraints/shift.sdc,
 which sources the sign-off installation's sdc.tcl for its port budgets, so it is
 read where that file is installed.
 
