@@ -615,6 +615,7 @@ def main():
                       rows, [16, 14, 8, 12, 12, 8, 30])
 
     lane_ends = {}
+    lane_scan = 0
     lane_other = 0
     for row in sessions[("func", "ss")]["crossings"]:
         if row["label"] != "lane_to_main" or row["side"] != "max":
@@ -622,14 +623,17 @@ def main():
         match = re.search(r"\.u_serializer\.(held_\w+?)\[.*/D$", row["end"])
         if match:
             lane_ends.setdefault(match.group(1), set()).add(row["end"])
+        elif row["end"].endswith("/SCD"):
+            lane_scan += 1
         else:
             lane_other += 1
     if not lane_ends:
         fail("no lane bit reaches a serializer holding register")
     groups = ", ".join(f"{name} {len(ends)}" for name, ends in sorted(lane_ends.items()))
     out += [f"At ss the lane bits reach {sum(len(ends) for ends in lane_ends.values())} data inputs "
-            f"of the serializers' holding registers ({groups}). The other {lane_other} endpoints of "
-            f"that crossing are scan data inputs and registers that read lane state. The 272 lane "
+            f"of the serializers' holding registers ({groups}). The crossing's other endpoints are "
+            f"{lane_scan} scan data inputs (SCD)"
+            f"{f' and {lane_other} other register inputs' if lane_other else ''}. The 272 lane "
             f"bits are the valid, channel, phase and code of the 16 lanes, and the phase flags also "
             f"select the coarse count and page that the holding registers take from clk_main.", ""]
 
