@@ -25,7 +25,7 @@ timing by clock and crossing.
 The pins sit on the edges that the data flow sets. Horizontal edges carry their
 pins on met2 and vertical edges on met3, so that a pin is reached on the layer of
 its track. Every pin is a single shape at the outline. A met2 pin is 0.14 um wide
-and 0.48 um deep, and a met3 pin is 0.30 um wide and 0.80 um deep.
+and 0.48 to 0.49 um deep, and a met3 pin is 0.30 um wide and 0.80 um deep.
 
 The table below gives the pins of run 07's abstract by edge, with the span of
 their centres along the edge, measured from the south-west corner of the outline.
