@@ -330,8 +330,11 @@ package tcspc_model_pkg;
         end
       end
       for (int h = 0; h < CHANNELS; h++) begin
-        rate_low[h]  = 0;
-        rate_high[h] = 0;
+        rate_low[h]       = 0;
+        rate_high[h]      = 0;
+        snapshot_low[h]   = 0;
+        snapshot_high[h]  = 0;
+        snapshot_known[h] = 1;
       end
     endfunction
 

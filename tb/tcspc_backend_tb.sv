@@ -1715,6 +1715,20 @@ module tcspc_backend_tb;
   // Test: main reset alone
   // ===========================================================================
 
+  // Counted snapshots ahead of the main reset
+  task automatic snapshots_held(int first_lane);
+    for (int i = first_lane; i < 16; i += 4) begin
+      longint held;
+      held = 0;
+      for (int c = 0; c < 4; c++) begin
+        held = held + model.snapshot_low[4 * i + c];
+      end
+      if (held == 0) begin
+        fail($sformatf("bench sequence: lane %0d holds no counted snapshot before the main reset", i));
+      end
+    end
+  endtask
+
   task automatic test_main_reset();
     start_up();
     for (int i = 0; i < 16; i++) begin
@@ -1743,6 +1757,9 @@ module tcspc_backend_tb;
         end
         default: ;
       endcase
+      if (j >= 1) begin
+        snapshots_held(j - 1);
+      end
       if (j >= 2) begin
         fork
           ring_access((j == 2) ? 16'h4001 : lane_address(j, 1, 1, 1'b1), 1'b0, 0, status, value, lost);
@@ -1765,6 +1782,15 @@ module tcspc_backend_tb;
       quiet_lanes();
       while (host_busy) begin
         @(posedge clk_main);
+      end
+
+      // Previous round's snapshots read back cleared
+      if (j >= 1) begin
+        for (int i = j - 1; i < 16; i += 4) begin
+          for (int c = 0; c < 4; c++) begin
+            ring_read(lane_address(i, 1, c, 1'b0), value);
+          end
+        end
       end
       for (int i = j; i < 16; i += 4) begin
         rate_check(i);
