@@ -164,18 +164,38 @@ $(BUILD)/final.gds: $(STAMPS)/finish.hash
 	$(PYTHON_EXE) flow/stream_gds.py > $(LOGS)/8_stream.log 2>&1 || { tail -20 $(LOGS)/8_stream.log; exit 1; }
 	@cat $(BUILD)/reports/final_summary.txt
 
-# Hand-off views: abstract, netlist, SDC, and one session per corner for
-# the Liberty view and SPEF, so that no view mixes two corners
-VIEW_CORNERS := slow fast typical
+# Hand-off views: one session per corner for the Liberty view and SPEF, so
+# that no view mixes two corners, then the abstract, netlists and one SDC per
+# mode, which take their reference registers from the slow SPEF. Each timing
+# view is then compared with the netlist and SPEF of its corner.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_INPUTS  := $(BUILD)/final.gds flow/views.tcl scripts/check_timing_views.tcl scripts/check_views.sh \
+                constraints/func.sdc constraints/shift.sdc $(SETTINGS)
 
-$(STAMPS)/views.done: $(BUILD)/final.gds flow/views.tcl $(SETTINGS)
+$(STAMPS)/views.done: $(VIEW_INPUTS)
+	rm -rf $(BUILD)/views $(BUILD)/views_check
 	@mkdir -p $(BUILD)/views
-	VIEW_CORNER=none $(OPENROAD) flow/views.tcl > $(LOGS)/9_views.log 2>&1 || { tail -20 $(LOGS)/9_views.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/9_views_$$corner.log 2>&1 || { tail -20 $(LOGS)/9_views_$$corner.log; exit 1; }; \
 	done
+	for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=none VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/9_views_$$mode.log 2>&1 || { tail -20 $(LOGS)/9_views_$$mode.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).gds
+	scripts/check_views.sh
 	@ls -l $(BUILD)/views
 	@touch $@
+
+# Sign-off, then the hand-off views of the same layout. The views are built
+# whatever sign-off finds, since hand-off goes on from the best routed
+# database while misses stand in signoff/pending; the target still fails
+# when sign-off did.
+.PHONY: release
+release:
+	@status=0; $(MAKE) signoff || status=1; \
+	$(MAKE) views || exit 1; \
+	if [ $$status -ne 0 ]; then echo "release: views built, sign-off failed"; exit 1; fi
 
 # ==============================================================================
 # Checks
