@@ -42,10 +42,12 @@ check_floorplan: $(STAMPS)/check_floorplan.pass
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds a hash of every input and setting, and is rewritten only when
 # that hash differs, so only then is the stamp newer than the stage's output.
+# The stamp runs under make -n too, so that a dry run lists only the stages
+# that a real one would rerun.
 define content_stamp
-	@mkdir -p $(STAMPS) $(LOGS)
-	@{ echo "$(1)"; cat $(2); } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	+@mkdir -p $(STAMPS) $(LOGS)
+	+@{ echo "$(1)"; cat $(2); } | sha256sum > $@.next
+	+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
 SETTINGS := flow/settings.tcl
