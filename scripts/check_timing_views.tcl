@@ -296,6 +296,9 @@ foreach port [concat $check_ports $output_ports] {
             }
         }
     }
+    if {![dict exists $arcs $name]} {
+        continue
+    }
     foreach key [dict keys [dict get $arcs $name]] {
         if {![dict exists $found $name $key] && ![string match "* *clock_tree_path" $key]} {
             fail "$name has a $key arc that the netlist does not time"
