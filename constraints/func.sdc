@@ -15,11 +15,11 @@ create_clock -name clk_main -period 12.5 [get_ports clk_main]
 
 # clk_adc is clk_main passed once in four cycles by each lane's clock gate
 create_generated_clock -name clk_adc -source [get_ports clk_main] -edges {1 2 9} \
-    [get_pins {g_lane[*].u_lane.u_clock_gate.u_cell/GCLK}]
+    [get_pins {g_lane[*].u_lane.u_clock_gate.u_cell*/GCLK}]
 
 # clk_rd is clk_main passed every other cycle by the drain's readout gate
 create_generated_clock -name clk_rd -source [get_ports clk_main] -edges {1 2 5} \
-    [get_pins u_drain.u_clock_gate_rd.u_cell/GCLK]
+    [get_pins {u_drain.u_clock_gate_rd.u_cell*/GCLK}]
 
 # Forwarded clocks, retimed from the phase counter beside their pins
 create_generated_clock -name clk_adc_fwd -source [get_ports clk_main] -divide_by 4 [get_ports lane_clk]

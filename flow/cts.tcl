@@ -118,15 +118,24 @@ proc clock_buffer {master prefix input_net x y} {
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$buffer findITerm A] connect $input_net
-    [$buffer findITerm X] connect $net
+    [output_term $buffer] connect $net
     lassign [free_point $x $y] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     return $buffer
 }
 
+proc output_term {buffer} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    error "[$buffer getName] has no output"
+}
+
 proc output_net {buffer} {
-    return [[$buffer findITerm X] getNet]
+    return [[output_term $buffer] getNet]
 }
 
 # One buffer for each group of loads, fed from driver_net and placed at the
@@ -192,7 +201,8 @@ proc forwarded_path {port} {
     error "no register drives $port within 6 cells"
 }
 
-set forwarded {}
+set forwarded        {}
+set forwarded_inputs {}
 foreach port {lane_clk rd_clk} {
     dict set forwarded $port [forwarded_path $port]
 }
@@ -250,13 +260,15 @@ proc row_of {y} {
 # Branches
 # ==============================================================================
 
-# Every sink sits below a leaf buffer, a tap on its row that drives the drop
-# to its leaves, and one lightly loaded cell beside the tap: the clock gate
-# where there is one, else a pad buffer, so that gated and free sinks arrive
-# together.
-proc leaves_of {net loads} {
+# Every sink sits two cells below its spine: a tap and a copy of its clock
+# gate where the sink is gated, a tap and a leaf buffer where it is free, so
+# that gated and free sinks arrive together.
+proc leaves_of {net loads {size ""}} {
     global clock_leaf_size clock_leaf_span clock_leaf_buffer
-    return [buffer_level $net $loads $clock_leaf_size $clock_leaf_span $clock_leaf_buffer clock_leaf]
+    if {$size eq ""} {
+        set size $clock_leaf_size
+    }
+    return [buffer_level $net $loads $size $clock_leaf_span $clock_leaf_buffer clock_leaf]
 }
 
 proc to_row {inst} {
@@ -266,44 +278,69 @@ proc to_row {inst} {
     return $row
 }
 
-# Each gate drives its taps from the middle of them, all on its row
+# Each gate is copied once for each group of nearby sinks, so that a gate
+# drives its group directly and no tap or leaf stands below it; in run 07 the
+# gate, its tap and its leaf took 1.35 ns at ss. The copies share the gate's
+# enable and test enable, and the taps of their clock inputs stand among
+# them, off the row, so that the spine drives the drop.
 set branch_inputs [dict create $spine_y {} $south_y {}]
+set gate_copy_count 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
-    set leaves [leaves_of $gated_net [loads_of $gated_net]]
-    set taps   [buffer_level $gated_net $leaves $clock_tap_size $clock_tap_span $clock_buffer clock_tap]
-    lassign [centroid [lmap tap $taps {pin_point $tap}]] x y
-    set row [row_of $y]
-    lassign [free_point $x $row] x y
-    foreach tap $taps {
-        [$tap getInst] setLocation $x $y
+    set items  [lmap load [loads_of $gated_net] {concat [pin_point $load] [list $load]}]
+    set groups [split_groups $items $clock_gate_leaf_size [expr {round($clock_gate_leaf_span * $dbu)}]]
+    set copy_inputs {}
+    set index 0
+    foreach group $groups {
+        lassign [free_point {*}[centroid $group]] x y
+        set copy $gate
+        if {$index > 0} {
+            set name "[$gate getName]_copy_$index"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach item $group {
+                set load [lindex $item 2]
+                $load disconnect
+                $load connect $copy_net
+            }
+            incr gate_copy_count
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend copy_inputs [$copy findITerm CLK]
+        incr index
     }
-    $gate setLocation $x $y
-    dict lappend branch_inputs $row [$gate findITerm CLK]
+    foreach tap [buffer_level $root_net $copy_inputs $clock_gate_tap_size $clock_gate_tap_span $clock_buffer clock_tap] {
+        lassign [[$tap getInst] getLocation] x y
+        dict lappend branch_inputs [row_of $y] $tap
+    }
 }
+puts [format "cts: %d clock gate copies" $gate_copy_count]
 
-# Free clk_main sinks: taps of nearby leaves, each with a pad buffer
+# Free clk_main sinks: taps of nearby leaves on the row
 set leaves [leaves_of $root_net $ungated]
 foreach tap [buffer_level $root_net $leaves $clock_tap_size $clock_free_tap_span $clock_buffer clock_tap] {
     set row [to_row [$tap getInst]]
-    set pad [clock_buffer $clock_buffer clock_pad $root_net {*}[[$tap getInst] getLocation]]
-    $tap disconnect
-    $tap connect [output_net $pad]
-    dict lappend branch_inputs $row [$pad findITerm A]
+    dict lappend branch_inputs $row $tap
 }
 
 # The ring network behind the clock mux has no latency limit, only skew;
 # one buffer near the mux drives two levels of groups.
 set ring_net [[$ring_mux findITerm X] getNet]
-set leaves [leaves_of $ring_net [loads_of $ring_net]]
+set leaves [leaves_of $ring_net [loads_of $ring_net] $clock_ring_leaf_size]
 set taps   [buffer_level $ring_net $leaves $clock_tap_size $clock_tap_span $clock_buffer clock_tap]
 set groups [buffer_level $ring_net $taps $clock_group_size 1e6 $clock_buffer clock_group]
 set groups [buffer_level $ring_net $groups $clock_group_size 1e6 $clock_buffer clock_group]
 buffer_level $ring_net $groups [llength $groups] 1e6 $clock_buffer clock_ring_root
 
-# Each forwarded-clock register and its output gate move beside their pin,
-# fed by a buffer of their own on the spine row. They retime the decoded
-# phase, so they may run a tap and a leaf earlier than the sinks inside.
+# Each forwarded-clock register and its output gate move beside their pin.
+# They retime the decoded phase, so they may run earlier than the sinks
+# inside; the port budgets count from the mean arrival at the registers.
 dict for {port path} $forwarded {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     lassign [free_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
@@ -361,64 +398,79 @@ dict for {port path} $forwarded {
         }
     }
 
+    # An inverter beside the register, fed by a relay of its own from the
+    # root of its half row. On a spine, with a buffer on the row, the rd_clk
+    # pin came to 3.6 ns at ss in a trial, against the cap of 3.5.
     set clock_pin [$register findITerm CLK]
-    set row   [row_of $y]
-    set early [clock_buffer $clock_buffer clock_early $root_net [expr {min($x, [$core xMax] - 400000)}] $row]
+    set early [clock_buffer $clock_trunk_inverter clock_early $root_net $x $y]
     $clock_pin disconnect
     $clock_pin connect [output_net $early]
-    dict lappend branch_inputs $row [$early findITerm A]
+    lappend forwarded_inputs [list [row_of $y] $x [$early findITerm A]]
 }
 
 # ==============================================================================
 # Spines and roots
 # ==============================================================================
 
-# Spine buffers on each row, each driving the drops to a few nearby
-# branches. clk_main enters two root buffers for each row at its west pin,
-# one for each half of the row. The east root drives a relay halfway to its
-# spines: in run 04's trial its 2.5 mm run came out at 3.7 kohm, much of it
-# on met1, and reached the far spine with 1.76 ns of slew. The west root
-# follows a delay buffer that stands for the relay.
+# Trunk levels are clkinv_16 inverters, each about half the delay of a
+# clkbuf_16 on the same load at ss. The port inverter, a root at the pin for
+# each half row, a relay and the spine make four, so every branch input sees
+# the clock true.
 set root_box [[lindex [[$block findBTerm clk_main] getBPins] 0] getBBox]
 set root_x   [$root_box xMax]
 set root_y   [$root_box yMin]
-set ring_root ""
+set port_root [clock_buffer $clock_trunk_inverter clock_port_root $root_net $root_x $root_y]
+set trunk_net [output_net $port_root]
+
+# Each half row has one relay for each group of its spines, halfway from
+# the pin to the group, so that no inverter drives a whole half row. Spine
+# inputs load the relay at 38 fF each.
 foreach row [list $spine_y $south_y] {
     set spines [buffer_level $root_net [dict get $branch_inputs $row] $clock_spine_size $clock_spine_span \
-        $clock_buffer clock_spine $row]
+        $clock_trunk_inverter clock_spine $row]
     set spine_xs [lsort -integer [lmap spine $spines {lindex [pin_point $spine] 0}]]
     set middle_x [lindex $spine_xs [expr {[llength $spine_xs] / 2}]]
-    set west_spines {}
-    set east_spines {}
+    set halves [dict create west {} east {}]
     foreach spine $spines {
-        if {[lindex [pin_point $spine] 0] < $middle_x} {
-            lappend west_spines $spine
-        } else {
-            lappend east_spines $spine
+        set half [expr {[lindex [pin_point $spine] 0] < $middle_x ? "west" : "east"}]
+        dict lappend halves $half [concat [pin_point $spine] [list $spine]]
+    }
+    dict for {half items} $halves {
+        set root [clock_buffer $clock_trunk_inverter clock_root $trunk_net $root_x $root_y]
+        foreach entry $forwarded_inputs {
+            lassign $entry forward_row forward_x early_input
+            if {$forward_row != $row || ($forward_x < $middle_x) != ($half eq "west")} continue
+            set relay [clock_buffer $clock_trunk_inverter clock_forward_relay [output_net $root] \
+                [expr {($root_x + $forward_x) / 2}] $row]
+            $early_input disconnect
+            $early_input connect [output_net $relay]
         }
-    }
-    set east_root  [clock_buffer $clock_buffer clock_root $root_net $root_x $root_y]
-    lassign [centroid [lmap spine $east_spines {pin_point $spine}]] east_x east_y
-    set east_relay [clock_buffer $clock_buffer clock_relay [output_net $east_root] \
-        [expr {($root_x + $east_x) / 2}] $row]
-    set west_delay [clock_buffer $clock_buffer clock_root_delay $root_net $root_x $root_y]
-    set west_root  [clock_buffer $clock_buffer clock_root [output_net $west_delay] $root_x $root_y]
-    foreach spine $east_spines {
-        $spine disconnect
-        $spine connect [output_net $east_relay]
-    }
-    foreach spine $west_spines {
-        $spine disconnect
-        $spine connect [output_net $west_root]
-    }
-    if {$row == $spine_y} {
-        set ring_root $west_root
+        foreach group [split_groups $items $clock_relay_size 1e12] {
+            lassign [centroid $group] group_x group_y
+            set relay [clock_buffer $clock_trunk_inverter clock_relay [output_net $root] \
+                [expr {($root_x + $group_x) / 2}] $row]
+            foreach item $group {
+                set spine [lindex $item 2]
+                $spine disconnect
+                $spine connect [output_net $relay]
+            }
+        }
     }
 }
 
+foreach entry $forwarded_inputs {
+    if {[[lindex $entry 2] getNet] eq $root_net} {
+        error "cts: forwarded-clock register at x [lindex $entry 1] has no relay"
+    }
+}
+
+# The ring's clock mux has a feed of its own two inverters from the pin, so
+# that its long wire loads no root
+set ring_root [clock_buffer $clock_trunk_inverter clock_ring_feed $trunk_net $root_x $root_y]
+
 # In shift the ring shifts on clk_main through the mux and its own deeper
-# tree, so the mux takes clk_main from the root that passes it, a spine
-# level early, which brings the ring's flops closer to the main ones
+# tree, so the mux takes clk_main two levels early, which brings the ring's
+# flops closer to the main ones
 [$ring_mux findITerm A1] disconnect
 [$ring_mux findITerm A1] connect [output_net $ring_root]
 
@@ -463,6 +515,8 @@ proc leaf_outputs {net} {
         set inst [$load getInst]
         if {[string match clock_leaf_* [$inst getName]]} {
             lappend outputs "[$inst getName]/X"
+        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+            lappend outputs "[$inst getName]/GCLK"
         } elseif {[string match clock_* [$inst getName]]} {
             lappend outputs {*}[leaf_outputs [output_net $inst]]
         }
@@ -505,6 +559,10 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     puts [format "cts: balance round %d, latest leaf %.3f ns, earliest %.3f ns, %d delay buffers" \
         $round $latest [tcl::mathfunc::min {*}$arrivals] $padded]
     if {$padded == 0} break
+
+    # Delay buffers stacked at their branch crowd the global routes; legal
+    # places first, so that the next estimate routes the tree as built
+    detailed_placement
     estimate_tree
 }
 

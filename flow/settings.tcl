@@ -100,31 +100,44 @@ set resizer_dont_use {
 # Clock tree
 # ==============================================================================
 
-# One buffer type for every level of the tree
-set clock_buffer      sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+# Cells of the tree: inverters on the trunk, buffers below it
+set clock_buffer         sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffer    sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 
-# Fanout and width of each level: sinks per leaf, leaves per tap, ring taps
-# per group and branches per spine buffer. Leaves of 24 sinks over up to
-# 350 um gave 172 ps of clock-pin slew at typical in run 05, and over up to
-# 250 um still 173 ps on 92 pins in run 06, against the limit of 150.
-set clock_leaf_size     24
-set clock_leaf_span     170.0
-set clock_tap_size      4
-set clock_tap_span      500.0
-set clock_free_tap_span 900.0
-set clock_group_size    3
-set clock_spine_size    7
-set clock_spine_span    1e6
+# Fanout and width of each level: sinks per leaf and per gate copy, leaves
+# per tap, gate copies per tap, ring taps per group, branches per spine and
+# spines per relay. Leaves of 24 sinks gave 152 ps of clock-pin slew at
+# typical in run 07 against the limit of 150; a gate copy of 8 sinks over
+# 80 um loads its sdlclkp_4 with about 35 fF. The ring keeps run 07's
+# leaves, whose skew of 0.51 ns met the limit of 0.6 at sign-off.
+set clock_leaf_size      16
+set clock_ring_leaf_size 24
+set clock_leaf_span      170.0
+set clock_gate_leaf_size 8
+set clock_gate_leaf_span 80.0
+set clock_tap_size       4
+set clock_tap_span       500.0
+set clock_free_tap_span  500.0
+set clock_gate_tap_size  6
+set clock_gate_tap_span  300.0
+set clock_group_size     3
+set clock_spine_size     7
+set clock_spine_span     1e6
+set clock_relay_size     3
 
 # A branch whose leaves arrive this much (ns) before the latest gets one
 # delay buffer for each pad delay of its lead, for at most this many rounds
 set clock_balance_step   0.20
 set clock_balance_rounds 2
 
-# Delay (ns) of one lightly loaded clkbuf_16 at the slow corner on routed
-# wires, the step of the tree's and the ECO's clock balance
-set clock_pad_delay      0.22
+# Delay (ns) of one lightly loaded clkbuf_16 at the slow corner, the step of
+# the tree's clock balance: the first of a chain takes 0.25 to 0.28 ns
+set clock_pad_delay      0.27
+
+# Lead (ns) that the ECO's clock trim leaves unpadded on each branch, so
+# that a padded branch stays ahead of the latest
+set clock_trim_slack     0.05
 
 # Hold margin (ns) of the repair after the tree, in each mode and corner
 set hold_margin 0.10

@@ -212,7 +212,9 @@ foreach name $expected_clocks {
 # Clock network
 # ==============================================================================
 
-# Gates and the mux that start each divided or ring network, by instance name
+# Gates and the mux that start each divided or ring network, by instance
+# name. The tree copies each gate beside its groups of sinks; a copy keeps
+# its gate's name with a suffix.
 set lane_gates  [get_cells -quiet {g_lane[*].u_lane.u_clock_gate.u_cell}]
 set drain_gate  [get_cells -quiet u_drain.u_clock_gate_rd.u_cell]
 set ring_mux    [get_cells -quiet u_clock_reset.u_clock_mux_ring.u_cell]
@@ -220,10 +222,12 @@ if {[llength $lane_gates] != 16 || [llength $drain_gate] != 1 || [llength $ring_
     refuse "clock structure" "found [llength $lane_gates] lane gates, [llength $drain_gate] readout gate, [llength $ring_mux] ring mux"
 }
 set gate_group {}
-foreach gate $lane_gates {
+foreach gate [get_cells -quiet {g_lane[*].u_lane.u_clock_gate.u_cell g_lane[*].u_lane.u_clock_gate.u_cell_copy_*}] {
     dict set gate_group [get_full_name $gate] adc
 }
-dict set gate_group [get_full_name $drain_gate] rd
+foreach gate [get_cells -quiet {u_drain.u_clock_gate_rd.u_cell u_drain.u_clock_gate_rd.u_cell_copy_*}] {
+    dict set gate_group [get_full_name $gate] rd
+}
 set ring_mux_name [get_full_name $ring_mux]
 
 proc port_pin {name} {
@@ -563,18 +567,19 @@ if {[llength $stray_pins]} {
 }
 line
 
-# The plan's latency budget holds for the slow corner and the functional mode
+# The specification's latency budget (section 10) holds for the slow corner
+# and the functional mode
 if {$corner eq "slow" && $mode eq "func"} {
-    line "Against the latency budget of the Architecture plan, section 8 (estimates, no verdict):"
+    line "Against the specification's clock latency budget, section 10 (estimates, no verdict):"
     line [format "%-26s %8s %10s" point max_ns budget_ns]
     foreach {group kinds label budget} {
-        main {flop}  "clk_main flops"       2.8
-        main {macro} "macro clock pins"     2.35
-        adc  {flop}  "clk_adc flops"        2.5
+        main {flop}  "clk_main flops"       2.90
+        adc  {flop}  "clk_adc flops"        2.91
+        rd   {flop}  "clk_rd flops"         2.70
     } {
         line [format "%-26s %8.3f %10.2f" $label [lindex [sink_figures $group $kinds] 2] $budget]
     }
-    foreach {port budget} {lane_clk 2.5 rd_clk 3.0} {
+    foreach {port budget} {lane_clk 2.86 rd_clk 3.09} {
         line [format "%-26s %8.3f %10.2f" "$port pin" [lindex [dict get $forwarded_arrival $port] 0] $budget]
     }
     line
