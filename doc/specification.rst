@@ -182,25 +182,26 @@ The gain macros block all four routing layers, and in run 03 the drops from a
 single north row to the lanes ran round them on met1 and met2, with up to
 2.6 kohm in one drop.
 
-Each row has two roots at the pin and clkbuf_16 spine buffers of up to seven
-branches each. The east root drives a relay halfway to its spines, so that no
-root net spans the whole row, and the west root follows a delay buffer that
-stands for the relay. Each tap on a row has exactly one cell ahead of it, its clock gate
-where the branch is gated and a pad buffer otherwise, so that gated and free
-sinks see the same depth, and each tap drives up to four clkbuf_16 leaves of at
-most 24 sinks. The branches are balanced on global routes with each layer's own
-resistance: a branch whose leaves arrive early gets one delay buffer for each
-0.22 ns of its lead. The forwarded-clock flip-flops sit beside their pins on an
-early branch of their row, and the ring's clock mux takes clk_main from the north
-row's west root, so that the ring is not late in shift.
+The trunk is built of clkinv_16 inverters, which at ss take about half the delay
+of a clkbuf_16 on the same load. One inverter at the pin drives a root for each
+half of each row, each root drives one relay for every three spines of its half,
+halfway from the pin to them, and each spine drives up to seven taps. Four
+inversions bring the clock true to every tap. Below the spine every sink sits two
+cells deep. Each clock gate is copied once for each group of up to eight nearby
+sinks, and each copy drives its group directly; up to six copies hang on a
+clkbuf_16 tap that stands among them. A free sink hangs on a clkbuf_16 leaf of up
+to 16 sinks, and up to four leaves on a tap on the row. The copies share their
+gate's enable and test enable, and the clk_adc and clk_rd definitions name every
+copy of their gates.
 
-In run 05 the routed tree reached clk_main sinks at up to 3.61 ns at ss, against
-the cap of 3.0 ns, with 0.80 ns of skew against 0.6 ns. The lanes on the south
-row reached 3.41 ns with 0.51 ns of skew, clk_rd 3.47 ns and lane_clk 3.22 ns,
-within 3.5 ns, and rd_clk 3.76 ns, over it. Every crossing skew was within
-0.34 ns. The root and spine runs along the rows cost most of the overrun: parts
-of them came out on met1 after detailed routing, although the global routes kept
-them on met3 and met4.
+The tree's branches are balanced on global routes with each layer's own
+resistance: a branch that arrives early gets one clkbuf_16 delay buffer for each
+0.27 ns of its lead. After routing, the ECO times every branch on the extracted
+routes at ss and pads each branch that arrives more than 0.20 ns before the latest
+one, so that the latest branch is never padded. The forwarded-clock flip-flops sit
+beside their pins, each on an inverter fed by a relay of its own from its half
+row's root, and the ring's clock mux has a feed of its own two inverters from the
+pin.
 
 6. Resets and modes
 ===================
@@ -309,22 +310,35 @@ kit's tables and the macro's typical view.
    readout register to rd pin          25 - 11 - 0.75 = 13.2 ns                           east-edge flop, 1.5 ns
    ==================================  =================================================  =====================
 
-The clock latency budget at ss is estimated below from the clk_main pin at
-mid-height of the west edge and 0.42 ns/mm for a clkbuf_16 spine. The farthest
-clk_main sink lies about 4 mm of route away, so this cap has the least margin.
+The clock latency budget at ss below is built level by level from the stage delays
+of the tree that section 5.3 describes, as two trials of the tree script measured
+them on run 07's placement (runs 08 F and 08 H in the run records), timed on global
+routes with each layer's own resistance and the constraints' 5% late derate. The
+pin and port inverter column holds the port's input transition and the inverter at
+the pin. For a forwarded pin the spine column holds the inverter beside its
+flip-flop, the tap column the flip-flop and the last column its output gate and port
+buffer. A balance pad of 0.27 ns is counted in the clk_rd spine column.
 
 .. table:: Clock latency budget
 
-   ==================================  =====  =====  ===========  ===========  =======  =====
-   Path                                Root   Spine  Gate or      Leaf or pin  Total    Cap
-                                                     flop         buffer
-   ==================================  =====  =====  ===========  ===========  =======  =====
-   clk_main to the farthest bank flop  0.30   1.70   0.45         0.35         2.80 ns  3.0
-   clk_main to a macro clock pin       0.30   1.70                0.35         2.35 ns  3.0
-   clk_adc to lane 15                  0.30   1.40   0.45         0.35         2.50 ns  3.5
-   lane_clk pin                        0.30   1.15   0.80         0.25         2.50 ns  3.5
-   rd_clk pin                          0.30   1.65   0.80         0.25         3.00 ns  3.5
-   ==================================  =====  =====  ===========  ===========  =======  =====
+   ==================================  ========  =========  ======  =====  =========  =======  ====  ======
+   Path                                Pin and   Root and   Spine   Tap    Gate copy  Total    Cap   Margin
+                                       port inv  relay                     or leaf
+   ==================================  ========  =========  ======  =====  =========  =======  ====  ======
+   clk_main to the farthest bank flop  0.44      0.97       0.59    0.45   0.45       2.90 ns  3.0   0.10
+   clk_adc to lane 15                  0.44      1.12       0.44    0.42   0.49       2.91 ns  3.5   0.59
+   clk_rd flip-flops                   0.44      0.93       0.59    0.27   0.47       2.70 ns  3.5   0.80
+   lane_clk pin                        0.44      0.94       0.17    0.74   0.57       2.86 ns  3.5   0.64
+   rd_clk pin                          0.44      1.09       0.28    0.72   0.56       3.09 ns  3.5   0.41
+   ==================================  ========  =========  ======  =====  =========  =======  ====  ======
+
+The clk_main path keeps 0.10 ns under its cap, short of the 0.2 ns margin that a
+budget should hold. Its trunk spends 1.56 ns reaching the far spine, 3.2 mm east of
+the pin, where each clkinv_16 level drives 0.3 to 0.5 pF. Between builds of the same
+tree the global-route estimate of the latest sink moved by up to 0.25 ns (runs 08 F,
+08 H and the trial route of run 08), and sign-off's extraction read 0.04 ns below the
+estimate in run 07. The cap on clk_main is therefore met only narrowly, if at all,
+by this structure.
 
 11. Verification
 ================
