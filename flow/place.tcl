@@ -48,6 +48,36 @@ foreach iterm [$port_net getITerms] {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ==============================================================================
+# Ring output registers
+# ==============================================================================
+
+# Each ring output register moves beside its port buffer at the north edge,
+# so that no long net ends at a port. In run 07 every ring output ran about
+# 1.15 mm from the register ring to its port buffer, and the ECO's routing
+# took the net of cfg_out_data[14] to 221 fF and 1.018 ns of slew at ss.
+foreach bterm [$block getBTerms] {
+    if {![string match cfg_out_* [$bterm getName]]} continue
+    set port_buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    set register ""
+    if {$port_buffer ne ""} {
+        foreach iterm [[[$port_buffer findITerm A] getNet] getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set register [$iterm getInst]
+            }
+        }
+    }
+    if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
+        error "place: [$bterm getName] is not driven by a register through its port buffer"
+    }
+    $register setLocation {*}[$port_buffer getLocation]
+}
+
+# ==============================================================================
 # Scan chains
 # ==============================================================================
 source flow/scan_stitch.tcl
