@@ -112,8 +112,8 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
 	done
 	@for file in 5_cts_slow $(subst :,_,$(addprefix 5_cts_,$(HOLD_ROUNDS))); do sed -n '1,/^$$/p' $(BUILD)/reports/$${file}_timing.txt; done
 
-ROUTE_INPUTS := $(BUILD)/5_cts.odb flow/route.tcl flow/corner_timing.tcl flow/net_names.tcl flow/report_timing.tcl \
-                constraints/func.sdc $(SETTINGS)
+ROUTE_INPUTS := $(BUILD)/5_cts.odb flow/route.tcl flow/extract.tcl flow/corner_timing.tcl flow/net_names.tcl \
+                flow/report_timing.tcl constraints/func.sdc $(SETTINGS)
 
 $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,,$(ROUTE_INPUTS))
@@ -121,6 +121,8 @@ $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 || { tail -20 $(LOGS)/6_route.log; exit 1; }
 	for corner in slow fast; do \
+	    EXTRACT_STAGE=6_route EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(LOGS)/6_route_extract_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/6_route_extract_$$corner.log; exit 1; }; \
 	    TIMING_STAGE=6_route TIMING_CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl > $(LOGS)/6_route_$$corner.log 2>&1 \
 	        || { tail -20 $(LOGS)/6_route_$$corner.log; exit 1; }; \
 	done
@@ -146,6 +148,10 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	    ECO_ROUTE_INPUT=$$input $(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && break; \
 	    grep -q '^eco_route: retry' $$log && [ $$attempt -lt 6 ] || { tail -20 $$log; exit 1; }; \
 	    grep '^eco_route:' $$log; input=7_eco_retry; \
+	done
+	for corner in slow fast; do \
+	    EXTRACT_STAGE=7_eco EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(LOGS)/7_eco_extract_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/7_eco_extract_$$corner.log; exit 1; }; \
 	done
 	for round in func:slow func:fast shift:slow shift:fast; do \
 	    mode=$${round%%:*}; corner=$${round#*:}; \

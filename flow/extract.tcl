@@ -5,8 +5,9 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-# Extraction rewrites the router's patches in the database it reads, so it
-# runs in a session of its own and hands the ECO a SPEF file
+# Extraction rewrites the router's patches in the database it reads, and
+# its result reaches the timer only through a SPEF, so it runs in a session
+# of its own and hands the ECO and the stage timing a SPEF file
 set stage  $::env(EXTRACT_STAGE)
 set corner $::env(EXTRACT_CORNER)
 if {![dict exists $extraction_rules $corner]} {
