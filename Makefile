@@ -129,30 +129,38 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 	@for corner in slow fast; do sed -n '1,/^$$/p' $(BUILD)/reports/6_route_func_$${corner}_timing.txt; done
 
 # The ECO stage repairs slew, load and hold on the routed database with
-# parasitics extracted at the slow corner, routes the changed nets again,
-# and reports the result in both modes
+# parasitics extracted at the slow corner, and routes the changed nets again.
+# Each later round extracts that routed result, repairs the nets still over
+# the slew target and routes them again. The round after the last only
+# checks, and fails the stage on any net left over the target.
 ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/net_names.tcl \
               flow/corner_timing.tcl flow/report_timing.tcl \
               constraints/func.sdc constraints/shift.sdc $(SETTINGS)
+ECO_ROUNDS := 3
 
 $(STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
-	$(call content_stamp,kit=$(PDK_ROOT),$(ECO_INPUTS))
+	$(call content_stamp,kit=$(PDK_ROOT) rounds=$(ECO_ROUNDS),$(ECO_INPUTS))
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
-	EXTRACT_STAGE=6_route EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl > $(LOGS)/7_eco_extract.log 2>&1 \
-	    || { tail -20 $(LOGS)/7_eco_extract.log; exit 1; }
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || { tail -20 $(LOGS)/7_eco.log; exit 1; }
-	@grep '^eco:' $(LOGS)/7_eco.log
-	input=7_eco_placed; for attempt in 1 2 3 4 5 6; do \
-	    log=$(LOGS)/7_eco_route_$$attempt.log; \
-	    ECO_ROUTE_INPUT=$$input $(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && break; \
-	    grep -q '^eco_route: retry' $$log && [ $$attempt -lt 6 ] || { tail -20 $$log; exit 1; }; \
-	    grep '^eco_route:' $$log; input=7_eco_retry; \
+	rm -f $(LOGS)/7_eco_*.log $(BUILD)/7_eco_slow.spef
+	input=6_route; for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	    EXTRACT_STAGE=$$input EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl > $(LOGS)/7_eco_extract_$$round.log 2>&1 \
+	        || { tail -20 $(LOGS)/7_eco_extract_$$round.log; exit 1; }; \
+	    log=$(LOGS)/7_eco_round_$$round.log; \
+	    ECO_INPUT=$$input ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl > $$log 2>&1 \
+	        || { grep '^eco:' $$log; tail -20 $$log; exit 1; }; \
+	    grep '^eco:' $$log; \
+	    grep -q '^eco: round [0-9]*, no net over the slew target' $$log && break; \
+	    route_input=7_eco_placed; for attempt in 1 2 3 4 5 6; do \
+	        route_log=$(LOGS)/7_eco_route_$${round}_$$attempt.log; \
+	        ECO_ROUTE_INPUT=$$route_input $(OPENROAD) flow/eco_route.tcl > $$route_log 2>&1 && break; \
+	        grep -q '^eco_route: retry' $$route_log && [ $$attempt -lt 6 ] || { tail -20 $$route_log; exit 1; }; \
+	        grep '^eco_route:' $$route_log; route_input=7_eco_retry; \
+	    done; \
+	    input=7_eco; \
 	done
-	for corner in slow fast; do \
-	    EXTRACT_STAGE=7_eco EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(LOGS)/7_eco_extract_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/7_eco_extract_$$corner.log; exit 1; }; \
-	done
+	EXTRACT_STAGE=7_eco EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl > $(LOGS)/7_eco_extract_fast.log 2>&1 \
+	    || { tail -20 $(LOGS)/7_eco_extract_fast.log; exit 1; }
 	for round in func:slow func:fast shift:slow shift:fast; do \
 	    mode=$${round%%:*}; corner=$${round#*:}; \
 	    TIMING_STAGE=7_eco TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl \

@@ -5,18 +5,27 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
+# The first round repairs the routed database. Each later round reads the
+# previous round's routed and extracted result, since rerouting moves the
+# slew: in run 07 a net that read 190 fF on the 6_route SPEF read 221 fF at
+# sign-off after the ECO's routing, 1.018 ns at ss.
+set input      [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "6_route"}]
+set round      [expr {[info exists ::env(ECO_ROUND)]  ? $::env(ECO_ROUND)  : 1}]
+set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+
 # The slow corner alone, where slew and the worst hold misses lie. With all
 # three corners in one session a divided clock took the slow latency at the
 # fast corner too and showed hold misses of 2 ns that sign-off, one corner
 # a run, does not find.
-read_db $build_dir/6_route.odb
+read_db $build_dir/$input.odb
 source flow/net_names.tcl
 read_liberty $lib_slow
 read_liberty $sram_lib_runtime
 
 # Parasitics before the constraints, whose port budgets take their
 # reference register from the arrivals at reading (see hold.tcl)
-read_spef $build_dir/6_route_slow.spef
+set spef_file $build_dir/${input}_slow.spef
+read_spef $spef_file
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -40,7 +49,71 @@ proc violation_counts {} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-puts "eco: before, [violation_counts]"
+puts "eco: round $round on $input, [violation_counts]"
+
+# ==============================================================================
+# Slew target
+# ==============================================================================
+
+# Pins over the repair's own slew target, worst first, with their nets
+set max_transition 1.0
+set slew_target    [expr {(1.0 - $eco_slew_margin / 100.0) * $max_transition}]
+proc slew_over_target {} {
+    global max_transition slew_target
+    set_max_transition $slew_target [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set report [sta::redirect_string_end]
+    set_max_transition $max_transition [current_design]
+
+    set over {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name limit slew slack]} continue
+        if {[llength [set pin [get_pins -quiet $pin_name]]] == 1} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[llength [set port [get_ports -quiet $pin_name]]] == 1} {
+            set net [get_nets -quiet -of_objects $port]
+        } else {
+            error "eco: no pin or port $pin_name in the slew report"
+        }
+        if {[llength $net] != 1} {
+            error "eco: no net at $pin_name in the slew report"
+        }
+        lappend over [list [get_full_name $net] $pin_name $slew]
+    }
+    return $over
+}
+
+# Nets over the target, each with its worst pin
+proc report_nets_over_target {label} {
+    global slew_target
+    set nets [dict create]
+    foreach entry [slew_over_target] {
+        lassign $entry net_name pin_name slew
+        if {![dict exists $nets $net_name] || $slew > [lindex [dict get $nets $net_name] 1]} {
+            dict set nets $net_name [list $pin_name $slew]
+        }
+    }
+    dict for {net_name worst} $nets {
+        puts [format "eco: %s, %s over the %.3f ns slew target, %.3f ns at %s" \
+            $label $net_name $slew_target [lindex $worst 1] [lindex $worst 0]]
+    }
+    puts [format "eco: %s, %d nets over the %.3f ns slew target" $label [dict size $nets] $slew_target]
+    return [dict size $nets]
+}
+
+# Later rounds repair only where the previous round's routed result is
+# over the target, and the stage fails on any net left after the last
+if {$round > 1} {
+    set over_count [report_nets_over_target "round $round on the routed result"]
+    if {$over_count == 0} {
+        puts "eco: round $round, no net over the slew target"
+        exit
+    }
+    if {$round > $last_round} {
+        error "eco: $over_count nets left over the slew target after $last_round rounds"
+    }
+}
 
 # ==============================================================================
 # Repair
@@ -68,7 +141,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+if {$round == 1} {
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+}
 
 # A buffer beside an SRAM pin: on an output it drives the rest of the net,
 # on an input it takes the pin alone
@@ -108,17 +183,18 @@ proc buffer_macro_pin {inst_name pin_name} {
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set capacitance_report [sta::redirect_string_end]
-set max_transition 1.0
 set_max_transition [expr {0.9 * $max_transition}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set_max_transition $max_transition [current_design]
 
+# SRAM pins take their buffers in the first round only, since a second
+# buffer would go between the pin and the first
 set buffered {}
 foreach line [split "$capacitance_report\n$slew_report" "\n"] {
     if {![regexp {^(\S+u_macro)/((?:dout[01]|addr[01]|din0|wmask0)\[\d+\]|csb[01]|web0)\s} $line -> inst_name pin_name]} continue
-    if {"$inst_name/$pin_name" in $buffered} continue
+    if {$round > 1 || "$inst_name/$pin_name" in $buffered} continue
     lappend buffered "$inst_name/$pin_name"
     buffer_macro_pin $inst_name $pin_name
 }
@@ -149,7 +225,7 @@ legalize $before
 # moved cells on placement estimates, the rest on the extracted parasitics.
 set legalized [placement_snapshot]
 estimate_parasitics -placement
-read_spef $build_dir/6_route_slow.spef
+read_spef $spef_file
 puts "eco: after legalization, [violation_counts]"
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -200,6 +276,7 @@ foreach net [dict values $changed] {
     }
 }
 puts "eco: after repair, [violation_counts], [dict size $changed] nets to route"
+report_nets_over_target "round $round after repair, on estimates"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 
 # Fill goes in before detailed routing, which eco_route.tcl runs in
