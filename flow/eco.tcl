@@ -230,6 +230,31 @@ puts "eco: after legalization, [violation_counts]"
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports test_mode]
+
+# Repair leaves buffers that drive a long wire into a slew over the target
+# at the far pins: on run 07's routed database place5601 (buf_6) still gave
+# 1.006 ns at the port buffer of rd_data[20] after both repairs. Such
+# drivers are sized up.
+set upsize_buffer sky130_fd_sc_hd__buf_12
+set upsized {}
+foreach entry [slew_over_target] {
+    set net [$block findNet [lindex $entry 0]]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} [lindex $entry 0]]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net [lindex $entry 0] in the database"
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[$driver getName] in $upsized || ![regexp {^sky130_fd_sc_hd__buf_[1-8]$} [[$driver getMaster] getName]]} continue
+        $driver swapMaster [[ord::get_db] findMaster $upsize_buffer]
+        lappend upsized [$driver getName]
+    }
+}
+puts "eco: [llength $upsized] drivers sized up to $upsize_buffer"
+
 legalize $legalized
 check_placement -verbose
 
