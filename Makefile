@@ -135,7 +135,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 # Each later round extracts that routed result, repairs the nets still over
 # the slew target and routes them again. The round after the last only
 # checks, and fails the stage on any net left over the target.
-ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/net_names.tcl \
+ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/clock_trim.tcl flow/eco_route.tcl flow/extract.tcl flow/net_names.tcl \
               flow/corner_timing.tcl flow/report_timing.tcl \
               constraints/func.sdc constraints/shift.sdc $(SETTINGS)
 ECO_ROUNDS := 3

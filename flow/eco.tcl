@@ -137,6 +137,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# The first round pads the clock branches that the routes left early
+if {$round == 1} {
+    source flow/clock_trim.tcl
+}
+
 # test_mode is held by case analysis, which repair would skip (see place.tcl)
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
