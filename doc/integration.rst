@@ -202,58 +202,66 @@ figures that rest on this view.
 8. Hand-off views
 =================
 
-``make finish`` writes the layout, and ``make views`` writes the other views from
-the final database into build/tcspc_backend/views/. None of them is committed. The
-table below lists them as the Makefile and flow/views.tcl name them.
+``make views`` writes every hand-off view from the final database into
+build/tcspc_backend/views/, after emptying that folder, and then checks them with
+scripts/check_views.sh. ``make release`` runs ``make signoff`` and then ``make
+views``. None of the views is committed. The table below lists them as the Makefile
+and flow/views.tcl name them.
 
 .. table:: Hand-off views
 
    ===========================================  =================================================
-   File under build/tcspc_backend               Content
+   File under build/tcspc_backend/views         Content
    ===========================================  =================================================
-   final.gds                                    layout, with the kit cells' and SRAM macros'
-                                                layouts merged in
-   views/tcspc_backend.lef                      abstract with pins, supply straps and
-                                                obstructions
-   views/tcspc_backend_slow.lib                 timing view at ss, 1.60 V, 100 C
-   views/tcspc_backend_typical.lib              timing view at tt, 1.80 V, 25 C
-   views/tcspc_backend_fast.lib                 timing view at ff, 1.95 V, -40 C
-   views/tcspc_backend.v                        netlist without supply pins, with the scan
+   tcspc_backend.gds                            layout, a copy of final.gds with the kit cells'
+                                                and SRAM macros' layouts merged in
+   tcspc_backend.lef                            abstract with pins on their edges and layers,
+                                                obstructions on met1 to met4 and the supply
+                                                straps on met5
+   tcspc_backend_slow.lib                       timing view at ss, 1.60 V, 100 C
+   tcspc_backend_typical.lib                    timing view at tt, 1.80 V, 25 C
+   tcspc_backend_fast.lib                       timing view at ff, 1.95 V, -40 C
+   tcspc_backend.v                              netlist without supply pins, with the scan
                                                 chains and the clock tree
-   views/tcspc_backend_slow.spef                parasitics at ss
-   views/tcspc_backend_typical.spef             parasitics at tt
-   views/tcspc_backend_fast.spef                parasitics at ff
-   views/tcspc_backend.sdc                      functional constraints as the timer wrote them
+   tcspc_backend_power.v                        the same netlist with supply pins
+   tcspc_backend_slow.spef                      parasitics at ss
+   tcspc_backend_typical.spef                   parasitics at tt
+   tcspc_backend_fast.spef                      parasitics at ff
+   tcspc_backend_func.sdc                       functional constraints as the timer wrote them
+   tcspc_backend_shift.sdc                      shift-mode constraints as the timer wrote them
    ===========================================  =================================================
 
 Each timing view and each SPEF is written in a session that holds its corner
-alone, so that no view takes another corner's delays. The SPEF is extracted by
+alone, so that no view takes another corner's delays, and each timing view is
+timed on the SPEF that its session wrote and read back. The SPEF is extracted by
 OpenRCX with the kit's rules for its corner. The timing views are written without
-the input driving cell, so that a driver at the next level is not counted twice.
+the input driving cell, so that a driver at the next level is not counted twice,
+and without the constraints' OCV derates, which the chip's own analysis applies.
 
-The make flow does not yet write a netlist with supply pins, nor a written copy of
-the shift-mode constraints. Until it does, the netlist with supply pins is written
-from final.odb in OpenROAD with ``write_verilog -include_pwr_gnd``, with the tap
-and fill cells removed as views.tcl removes them. The shift mode's constraints are constraints/shift.sdc,
-which sources the sign-off installation's sdc.tcl for its port budgets, so it is
-read where that file is installed.
+The model writer keeps no arc on a clock generated inside the block or on an
+output port, so the timing views relate the lane and readout ports to clk_main's
+rising edge, with the gate and tree delays counted in each arc, and give lane_clk
+and rd_clk a clock-to-output arc from clk_main. Which clk_main edge of four (lane)
+or two (readout) captures is stated only in the functional constraints view. The
+16 scan_out pins, scan_en and test_mode are held constant in the functional mode
+and have no arcs. scripts/check_timing_views.tcl compares each corner's model with
+the netlist and SPEF timing of the same ports, within 0.020 ns on setup and hold
+and 0.100 ns on clock-to-output at 20 fF, and fails on a model that a test shifts
+by 0.3 ns.
 
 The views are loaded as follows.
 
-* The layout is read in KLayout or Magic as final.gds, whose top cell is
+* The layout is read in KLayout or Magic as tcspc_backend.gds, whose top cell is
   ``tcspc_backend``. It holds every kit cell and macro layout, so it streams into
   the chip without further libraries.
 * The abstract is read after the kit's technology LEF and cell LEF, with
-  ``read_lef views/tcspc_backend.lef`` in OpenROAD, and placed as a block macro.
+  ``read_lef tcspc_backend.lef`` in OpenROAD, and placed as a block macro.
 * The timing view of each corner is read with ``read_liberty`` in the chip's
   session of that corner. Its cell is ``tcspc_backend`` in a library named
   ``tcspc_backend_slow``, ``tcspc_backend_typical`` or ``tcspc_backend_fast``.
 * For a flat timing of the block, the netlist is read with ``read_verilog`` and
   linked against the kit's Liberty of the corner and the SRAM's typical Liberty,
   then the SPEF of the same corner is read with ``read_spef``, and then
-  views/tcspc_backend.sdc or constraints/shift.sdc with ``read_sdc``. The clocks
+  tcspc_backend_func.sdc or tcspc_backend_shift.sdc with ``read_sdc``. The clocks
   are then propagated.
 
-The timing views hold no arcs for the ports timed on the forwarded clocks (the
-lane and readout ports). Until they do, those two interfaces are timed from the
-netlist and SPEF views with the block's own constraints.
