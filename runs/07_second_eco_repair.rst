@@ -175,10 +175,10 @@ below.
 
 Each clkbuf_16 level costs 0.42 to 0.71 ns at ss, because each drives 0.10 to
 0.31 pF, most of it wire. The path has six buffer levels and the gate. The
-budget of the Architecture plan, section 8, counts a root, a spine, the gate
-and a leaf, with no relay, tap or delay level, and takes 0.42 ns/mm for the
-spine, where this trunk reaches the east spines at
-about 0.75 ns/mm. Before padding, the latest branches were those of the
+latency budget that the specification's section 10 held at the time counted a
+root, a spine, the gate and a leaf, with no relay, tap or delay level, and took
+0.42 ns/mm for the spine, where this trunk reaches the east spines at about
+0.75 ns/mm. Before padding, the latest branches were those of the
 pipeline and bank clock gates of groups 2 and 3 and the free branch at the
 east end of the spine row. Their taps stand on the clock row and drive leaves
 up to 1.0 mm from it, toward the north row of histogram pages.

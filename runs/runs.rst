@@ -28,16 +28,18 @@ Area is the standard-cell and macro area over the core.
    06    constraints after parasitics, ECO  GDS          +2.712    n/a       +0.014    0         0      48.0%
    07    second ECO repair, SRAM, resets    GDS          +2.477    n/a       +0.013    0         0      48.0%
    07a   ECO sizes up drivers, trial        GDS          +2.478    n/a       +0.013    n/a       n/a    48.0%
+   08    tree structures A to H, trials     tree         n/a       n/a       n/a       n/a       n/a    n/a
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
 03_clock_tree_and_routing.rst, 04_clock_rows_and_eco.rst, 05_make_signoff.rst,
-06_eco_in_chain.rst and 07_second_eco_repair.rst. The rows of runs 03 to 07 that
+06_eco_in_chain.rst, 07_second_eco_repair.rst and 08_clock_tree_structures.rst. The rows of runs 03 to 07 that
 reached GDS or the ECO give the sign-off command's figures, with setup and hold
 the worst over both modes and all corners. The failed first routing of run 03
 stopped on output hold at the forwarded clocks. Run 04b gives only the checks
 that ran on the ECO's result, and run 07a only slack, electrical, clocks,
-routing and antenna. Run 05's worst setup is the shift-mode path from scan_en to
+routing and antenna. Run 08 built trees on run 07's placement and timed them
+on global routes; its record gives each trial's latest and earliest branch. Run 05's worst setup is the shift-mode path from scan_en to
 the scan outputs; its functional setup is +2.628 ns and its functional hold is
 met. Run 06 met every setup and hold item in both modes at all corners; its
 worst hold is func at ff. Run 07 did the same, with its worst hold at ff in both
