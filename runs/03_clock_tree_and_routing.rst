@@ -25,9 +25,8 @@ buffer of its own, after the first trial put a hold buffer on that net and rd_cl
 at 5.2 ns. The ring's clock mux takes clk_main from a root, which cut the ring's
 lateness in shift from 2.7 to 1.2 ns.
 
-The table below compares the latency budget that the specification held at the time
-with the placed estimate and
-the routed, extracted arrival at ss.
+The table below compares the latency budget that the specification held at the
+time with the placed estimate and the routed, extracted arrival at ss.
 
 .. table:: Clock arrival at ss against the budget
 
