@@ -55,27 +55,41 @@ global_placement -timing_driven -routability_driven -density $place_density
 # so that no long net ends at a port. In run 07 every ring output ran about
 # 1.15 mm from the register ring to its port buffer, and the ECO's routing
 # took the net of cfg_out_data[14] to 221 fF and 1.018 ns of slew at ss.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Timing-driven placement may have put buffers between the register and the
+# port buffer; they move with the register
+set ring_outputs_moved 0
 foreach bterm [$block getBTerms] {
     if {![string match cfg_out_* [$bterm getName]]} continue
-    set port_buffer ""
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            set port_buffer [$iterm getInst]
-        }
+    set port_buffer [driver_of [$bterm getNet]]
+    if {$port_buffer eq ""} {
+        error "place: no port buffer drives [$bterm getName]"
     }
-    set register ""
-    if {$port_buffer ne ""} {
-        foreach iterm [[[$port_buffer findITerm A] getNet] getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set register [$iterm getInst]
-            }
-        }
+    set chain    {}
+    set register [driver_of [[$port_buffer findITerm A] getNet]]
+    while {$register ne "" && [$register findITerm CLK] eq "NULL" && [llength $chain] < 4
+           && [string match sky130_fd_sc_hd__*buf_* [[$register getMaster] getName]]} {
+        lappend chain $register
+        set register [driver_of [[$register findITerm A] getNet]]
     }
     if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
-        error "place: [$bterm getName] is not driven by a register through its port buffer"
+        puts "place: [$bterm getName] left in place, its port buffer is fed by [expr {$register eq "" ? "no cell" : [$register getName]}]"
+        continue
     }
-    $register setLocation {*}[$port_buffer getLocation]
+    foreach inst [concat $chain [list $register]] {
+        $inst setLocation {*}[$port_buffer getLocation]
+    }
+    incr ring_outputs_moved
 }
+puts "place: $ring_outputs_moved ring output registers moved beside their port buffers"
 
 # ==============================================================================
 # Scan chains
