@@ -117,16 +117,44 @@ database and the scan flush through all 16 chains, and ends with a line
 The flow runs one stage per database under `build/tcspc_backend/`:
 
     make synth floorplan pdn place cts route eco finish   # stages, THREADS=8 by default
-    make views                                            # hand-off views
     make signoff                                          # full sign-off and own checks, hours
     SIGNOFF_RECORD=1 make signoff                         # the same, writing runs/signoff.csv
+    make views                                            # hand-off views and their checks
+    make release                                          # make signoff, then make views
+    make timing_summary RUN=NN RUN_COMMIT=HASH RUN_DATE=YYYY-MM-DD   # doc/timing.rst
 
 A stage is rebuilt when the content of its inputs changes. `build/` is a working
 folder and is never committed. `make signoff` builds the GDS, runs the sign-off
 command with every check, then the project's own checks: the clock report in
 both modes at both corners, the clock arrival check, the divider-phase,
 four-state and scan-flush simulations on the final netlist, and the floorplan
-check on the final database.
+check on the final database. `make timing_summary` times the built layout again
+in OpenSTA, one mode and corner a session on sign-off's parasitics, and writes
+doc/timing.rst with the run's number, commit and date.
+
+## Hand-off views
+
+`make views` writes the views below from the final database into
+`build/tcspc_backend/views/`, after emptying that folder, and checks them with
+scripts/check_views.sh: pins, sides and layers of the abstract, the merged SRAM
+layouts, both netlists, both constraint files, and each corner's timing model
+against the netlist and SPEF timing of the same ports (a model shifted by 0.3 ns
+is seen to fail). doc/integration.rst, section 8, says how to load each of them.
+
+| View | File | Content |
+|---|---|---|
+| GDS | tcspc_backend.gds | the final layout with the kit cells' and SRAM macros' layouts merged |
+| LEF abstract | tcspc_backend.lef | outline, pins with layer and side, obstructions on met1 to met4, supply pins on met5 |
+| Liberty, ss, tt and ff | tcspc_backend_slow.lib, _typical.lib, _fast.lib | an arc for every port that func times, one corner a session |
+| Netlist | tcspc_backend.v, tcspc_backend_power.v | the final netlist without and with supply pins |
+| SPEF, ss, tt and ff | tcspc_backend_slow.spef, _typical.spef, _fast.spef | from the final database |
+| SDC, func and shift | tcspc_backend_func.sdc, tcspc_backend_shift.sdc | the block's boundary constraints of each mode |
+
+The timing models relate the lane and readout ports to clk_main's rising edge,
+since the model writer keeps no arc on a clock generated inside the block or on
+an output port, and they carry no OCV derate. Which clk_main edge of four (lane)
+or two (readout) captures is stated in the functional constraints view. This
+stands in signoff/pending as timing_views.
 
 ## Contents
 
@@ -140,7 +168,7 @@ The folders are listed below.
 | tests/ | own simulations: divider phase, four-state reset, scan flush |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | CI and sign-off drivers, floorplan, clock and target checks |
+| scripts/ | CI and sign-off drivers, floorplan, clock, view and target checks, the timing summary generator |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | interface specification, implementation specification, design review, integration notes |
+| doc/ | interface specification, implementation specification, design review, integration notes, timing summary (generated) |
 | runs/ | run table, run records, sign-off record and the layout picture |
