@@ -14,10 +14,13 @@ block takes one main clock, one asynchronous ring clock and two asynchronous
 resets, and forwards two divided clocks to its neighbours. The ports and their
 budgets are those of the interface specification, section 2.
 
-The figures in these notes come from run 07, one uninterrupted ``make signoff``
-at commit 4c9e24b, whose sign-off verdict was FAIL on signal and clock-pin slew.
-The README gives the targets that run 07 misses, and the timing summary gives its
-timing by clock and crossing.
+The clock figures of section 3 come from run 09, release 1.0, one uninterrupted
+``make signoff`` at commit d777df3, whose sign-off verdict was FAIL on one hold
+path, one port skew and one slew pin. The pins, the divider phase and the scan
+chains of sections 2, 4 and 5 come from run 07 at commit 4c9e24b and were not
+read again from run 09; its floorplan and pins are the same. The README gives the
+targets that run 09 misses, and the timing summary gives its timing by clock and
+crossing.
 
 2. Pins
 =======
@@ -68,8 +71,8 @@ openings between the met5 straps, which ``make views`` does not write at present
 The clock root is the clk_main pin. The block builds its own tree from that pin
 on two rows, and derives clk_adc (20 MHz) and clk_rd (40 MHz) in clock gates on
 that tree, so no divided clock enters the block. The forwarded clocks lane_clk and
-rd_clk leave from flip-flops beside their pins, clocked from an early branch of
-clk_main. clk_cfg has a tree of its own from its north pin.
+rd_clk leave from flip-flops beside their pins, each clocked from clk_main by a
+feed of its own. clk_cfg has a tree of its own from its north pin.
 
 3.2 Insertion delay
 -------------------
@@ -81,36 +84,36 @@ The chip's clock tree must therefore deliver clk_main to this block's pin with t
 same latency as to its neighbours' pins, and the neighbours must allow for this
 block's own insertion delay where they time against the forwarded clocks.
 
-The table below gives run 07's latency from the clk_main pin, from
+The table below gives run 09's latency from the clk_main pin, from
 scripts/clock_report.tcl on sign-off's SPEF in the functional mode. The range is
 the early arrival of the earliest sink to the late arrival of the latest, and the
 mean is the mean late arrival of the clk_main flops, from which the port budgets
 count.
 
-.. table:: Insertion delay from the clk_main pin (run 07)
+.. table:: Insertion delay from the clk_main pin (run 09)
 
    ==========================  =========================  =========================  =======
    Sinks                       ss range (ns)              ff range (ns)              Cap
    ==========================  =========================  =========================  =======
-   clk_main, all sinks         1.452 to 3.736             0.561 to 1.397             3.0
-   clk_main flops, mean        3.348                      1.254                      --
-   clk_adc flops               2.707 to 3.424             0.999 to 1.279             3.5
-   clk_rd flops                3.200 to 3.554             1.188 to 1.320             3.5
-   lane_clk pin                3.181 to 3.517             1.139 to 1.260             3.5
-   rd_clk pin                  3.513 to 3.895             1.272 to 1.410             3.5
-   clk_cfg flops (own pin)     3.506 to 4.385             1.254 to 1.579             none
+   clk_main, all sinks         1.254 to 3.259             0.510 to 1.303             3.0
+   clk_main flops, mean        3.008                      1.175                      --
+   clk_adc flops               2.504 to 3.115             0.970 to 1.204             3.5
+   clk_rd flops                2.679 to 3.112             1.038 to 1.206             3.5
+   lane_clk pin                2.395 to 2.652             0.877 to 0.971             3.5
+   rd_clk pin                  2.898 to 3.215             1.120 to 1.242             3.5
+   clk_cfg flops (own pin)     3.645 to 4.519             1.303 to 1.637             none
    ==========================  =========================  =========================  =======
 
-At ss run 07 misses the 3.0 ns cap on clk_main by 0.74 ns and the 3.5 ns cap on
-clk_rd, lane_clk and rd_clk by up to 0.40 ns, and it meets every cap at ff. Until
-the caps are met the chip's balance must take this block's clk_main latency at ss
-as 3.35 ns mean and 3.74 ns latest, rather than the budget.
+At ss run 09 misses the 3.0 ns cap on clk_main by 0.26 ns, at the page A macro
+clock pins of group 3, and meets every 3.5 ns cap. It meets every cap at ff. Until
+the clk_main cap is met the chip's balance must take this block's clk_main latency
+at ss as 3.01 ns mean and 3.26 ns latest, rather than the budget.
 
-The forwarded clocks leave the block at 3.52 ns (lane_clk) and 3.90 ns (rd_clk)
+The forwarded clocks leave the block at 2.65 ns (lane_clk) and 3.22 ns (rd_clk)
 after the clk_main edge at ss. The lane and readout port budgets of the interface
-specification count from these forwarded edges, so the front end and the
-serializer time their ports on lane_clk and rd_clk as they arrive at them, with
-this latency and their own route added.
+specification count from the mean clock arrival at the registers of each port, so
+the front end and the serializer time their ports on lane_clk and rd_clk as they
+arrive at them, with this latency and their own route added.
 
 4. Resets
 =========

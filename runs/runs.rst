@@ -29,22 +29,25 @@ Area is the standard-cell and macro area over the core.
    07    second ECO repair, SRAM, resets    GDS          +2.477    n/a       +0.013    0         0      48.0%
    07a   ECO sizes up drivers, trial        GDS          +2.478    n/a       +0.013    n/a       n/a    48.0%
    08    tree structures A to H, trials     tree         n/a       n/a       n/a       n/a       n/a    n/a
+   09    inverter trunk, gate copies, ECO   GDS          +2.501    n/a       -0.029    0         0      48.4%
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
 03_clock_tree_and_routing.rst, 04_clock_rows_and_eco.rst, 05_make_signoff.rst,
-06_eco_in_chain.rst, 07_second_eco_repair.rst and 08_clock_tree_structures.rst. The rows of runs 03 to 07 that
-reached GDS or the ECO give the sign-off command's figures, with setup and hold
-the worst over both modes and all corners. The failed first routing of run 03
-stopped on output hold at the forwarded clocks. Run 04b gives only the checks
-that ran on the ECO's result, and run 07a only slack, electrical, clocks,
-routing and antenna. Run 08 built trees on run 07's placement and timed them
-on global routes; its record gives each trial's latest and earliest branch. Run 05's worst setup is the shift-mode path from scan_en to
-the scan outputs; its functional setup is +2.628 ns and its functional hold is
-met. Run 06 met every setup and hold item in both modes at all corners; its
-worst hold is func at ff. Run 07 did the same, with its worst hold at ff in both
-modes. The sign-off command gives no total negative slack, so that column reads
-n/a for runs 05 to 07. runs/signoff.csv holds the figures of run 07 as the
-sign-off command recorded them.
+06_eco_in_chain.rst, 07_second_eco_repair.rst, 08_clock_tree_structures.rst and
+09_release.rst. The rows of runs 03 to 09 that reached GDS or the ECO give the
+sign-off command's figures, with setup and hold the worst over both modes and all
+corners. The failed first routing of run 03 stopped on output hold at the
+forwarded clocks. Run 04b gives only the checks that ran on the ECO's result, and
+run 07a only slack, electrical, clocks, routing and antenna. Run 08 built trees on
+run 07's placement and timed them on global routes, and its record gives each
+trial's latest and earliest branch. Run 05's worst setup is the shift-mode path
+from scan_en to the scan outputs. Its functional setup is +2.628 ns and its
+functional hold is met. Runs 06 and 07 met every setup and hold item in both modes
+at all corners, with the worst hold at ff. Run 09's worst hold is at ff in both
+modes, on one path from the lane_clk flip-flop. The sign-off command gives no
+total negative slack, so that column reads n/a for runs 05 to 09.
+runs/signoff.csv holds the figures of run 09 as the sign-off command recorded
+them.
 
-runs/layout.png is drawn by scripts/layout_picture.py from run 07's final.gds.
+runs/layout.png is drawn by scripts/layout_picture.py from run 09's final.gds.

@@ -14,85 +14,80 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 07: the eight histogram pages in four
+The picture shows the routed layout of run 09: the eight histogram pages in four
 quadrant columns at the north, the two gain macros in the gain row, and the lanes,
 serializers and correction pipelines in the south band.
 
+## Release 1.0
+
+Release 1.0 is commit d777df3, built by run 09: `SIGNOFF_RECORD=1 make signoff`
+in a fresh clone of that commit, from an empty build folder, with twelve threads,
+run once to the end without a stop, then `make views` and `make timing_summary`
+on the same build. Every figure below comes from that run unless a row names
+another. Later commits change only the documents, records and pending rows. The
+block is not signed off: run 09's sign-off command ended with `SIGNOFF FAIL`,
+and release 1.0 hands off its routed database with the misses listed below and in
+signoff/pending. `signoff run --release` was not run on this build.
+
 ## Targets and results
 
-The table below holds the specification's targets against the measured results
-of run 07, which runs/07_second_eco_repair.rst records. That run is
-`SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit 4c9e24b, run once
-from an empty build folder to the end without a stop, with the ECO stage in the
-chain. The sign-off figures come from that run's sign-off command and the clock
-figures from scripts/clock_report.tcl in the same run on the sign-off
+The table below holds the specification's targets against run 09, which
+runs/09_release.rst records. The sign-off figures come from the sign-off command,
+the clock figures from scripts/clock_report.tcl in the same run on the sign-off
 parasitics. Figures that rest on the SRAM's typical-only Liberty view are
 estimates.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured in run 09 | Result |
 |---|---|---|---|
-| clk_main setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 at 12.5 ns | +2.477 ns in func | sign-off, run 07 |
-| hold at ss, tt and ff, both modes | slack >= 0 | met at every corner in both modes, worst +0.013 ns at ff | sign-off, run 07 |
-| shift-mode ports | the tester's 20 ns budgets | met, output setup +6.658 ns at ss | sign-off, run 07 |
-| slew and load | 1.0 ns, the cells' and SRAM's load limits | 14 pins over at ss on two nets (1.018 ns worst), no pin over its load limit | sign-off, run 07, open |
-| clock-pin slew at typical | <= 150 ps | 151.9 ps, 24 of 7,992 pins over | sign-off, run 07, open |
-| insertion delay, clk_main sinks | <= 3.0 ns | 3.736 ns at ss | clock report, run 07, open |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.424 ns, clk_rd 3.554 ns, lane_clk 3.517 ns, rd_clk 3.895 ns | clock report, run 07, clk_rd, lane_clk and rd_clk open |
-| skew within a domain and on crossings | <= 0.6 ns | at ss clk_main 0.894 ns, clk_adc 0.432 ns, every crossing within 0.370 ns; the fast corner meets every item | clock report, run 07, clk_main open |
-| throughput | 4 events per cycle | 4.0 | bench workload |
-| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 54,067 placed | run 01, run 07 |
-| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, 45.97% at floorplan | run 07 |
-| signal layers | met1 to met4 | no signal wire on met5 | check_floorplan and sign-off, run 07 |
-| static drop per rail | <= 3% | 0.05% (estimate, fed over every met5 strap) | sign-off, run 07 |
-| power at the workload | none | 133.4 mW (estimate, typical-only SRAM view) | sign-off, run 07 |
-| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | sign-off, run 07 |
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.501 ns in func, +6.718 ns in shift | met |
+| hold at ss, tt and ff, both modes | slack >= 0 | -0.029 ns at ff in both modes on one path, lane_clk flop to phase register; +0.013 ns at tt, +0.249 ns at ss | open |
+| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.841 ns in shift at the lane_clk flop; func met | open |
+| slew and load | 1.0 ns and the cells' and SRAM's load limits | one clock pin at 1.003 ns at ss; no pin over its load limit | open |
+| clock-pin slew at typical | <= 150 ps | 146.7 ps | met |
+| insertion delay, clk_main sinks | <= 3.0 ns | 3.259 ns at ss, 1.303 ns at ff | open |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.115, clk_rd 3.112, lane_clk 2.652, rd_clk 3.215 ns | met |
+| skew within a domain and on crossings | <= 0.6 ns | at ss clk_main 0.477, clk_adc 0.348, clk_rd 0.151 ns, crossings within 0.330 ns | met |
+| throughput | 4 events per cycle | 4.0 | met |
+| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 55,601 placed | met |
+| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | met |
+| signal layers | met1 to met4 | no signal wire on met5 | met |
+| static drop per rail | <= 3% | 0.05% (estimate, fed over every met5 strap) | met |
+| power at the workload | none | 148.3 mW (estimate, typical-only SRAM view) | |
+| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | met |
 
 ## Status
 
-The block is not signed off. Run 07's sign-off command ended with
-`SIGNOFF FAIL`: 27 checks passed, among them bench, gate-level simulation,
-coverage (98.4% of lines, 98.2% of branches), mutants, equivalence, crossings,
-slack, routing, antenna, DRC, LVS, power and static drop. Every setup, hold,
-recovery, removal and pulse-width item passed in both modes at all three
-corners. Two checks failed. Electrical failed on 14 pins over the 1.0 ns slew
-limit at ss: twelve on one net from a placement buffer to the port buffer of
-cfg_out_data[14], at 1.018 ns, and the port buffer of rd_data[20] at 1.005 ns.
-Clocks failed on the clock-pin slew at typical, 151.9 ps against 150 on 24
-pins. The run wrote runs/signoff.csv. Both misses are listed in
-signoff/pending after the run, and `signoff run --only electrical,clocks` on the
-same build then read both checks as OPEN.
+Run 09's sign-off command passed 26 checks, among them bench, gate-level
+simulation, coverage (98.4% of lines, 98.2% of branches), mutants (27 of 30, 19
+of 20), equivalence, crossings, routing, antenna, DRC, LVS, power and static
+drop, and failed three: slack, clocks and electrical, each on one item. The
+project's own checks passed at ff in both modes and failed at ss on the clk_main
+insertion delay alone. doc/timing.rst gives the slack of every clock and crossing
+of run 09.
 
-The project's own checks in the same run passed the fast-corner clock reports,
-the divider-phase, four-state and scan-flush simulations on the final netlist,
-and the floorplan check. The slow-corner clock reports fail on clk_main
-insertion and skew, the clk_rd flops and both forwarded-clock pins, as the table
-shows, and the arrival summary fails with them. These stand as own rows in
-signoff/pending.
+The tree of run 09 is a clkinv_16 trunk with the clock gates copied beside their
+sinks (runs/08_clock_tree_structures.rst). Against run 07 it took the clk_main
+insertion delay from 3.736 to 3.259 ns and the skew from 0.894 to 0.477 ns, and
+brought the divided clocks and both forwarded pins under 3.5 ns. The ECO repairs
+slew on its own routed result and trims the clock branches on the routed
+parasitics, and the stage timing reads extracted SPEF as sign-off does.
 
 The RTL is frozen at commit 20af8dc. Synthesis at rate-counter width 12 gives
 366,967 um2 of cells, 417,311 um2 after scan replacement, and 2,845,385 um2 of
 macros. At 46% utilization and 1.5:1 that gives a core of 3,261.86 x 2,176.00 um.
 
-The open items, in order of work, follow.
+The open items, each in signoff/pending with its figure, follow in order of work.
 
-1. The clock tree's latency. The longest clk_main paths pass six clkbuf_16
-   levels and the gate, each level 0.42 to 0.71 ns at ss, where the plan's
-   budget counts a root, a spine, the gate and a leaf. Run 07's record gives the path and two trials on the trunk
-   and the taps that did not bring it down. Gates beside their sinks without
-   a tap level, or a third clock row north of the page B row, are the next
-   trials.
-2. The slew on the cfg_out_data[14] and rd_data[20] port-buffer nets, which the
-   ECO's repair left over its target. A trial that sized up the drivers still
-   over the target mended rd_data[20] only, since the ECO's own rerouting added
-   31 fF to the other net after its repair (run 07's record, section 8).
-3. The clock-pin slew on 24 pins at typical.
-4. The flow's stage timing after routing, which extracts in the session and
-   reads hold misses of up to 0.205 ns in func that sign-off does not find. The
-   same session with sign-off's SPEF read in finds none (run 07's record,
-   section 7).
-5. The per-corner Liberty timing views from `make views`, which have no arc
-   for the ports timed on the forwarded clocks (the lane and readout ports).
-   Until they do, those interfaces are timed from the netlist and SPEF views.
+1. The lane_clk flip-flop's own early feed. It clocks the flip-flop 1.3 ns at ss
+   before the mean of the registers, which gives the hold miss at ff on its scan
+   path into the phase register and the port skew in shift. Two delay buffers on
+   the feed would meet both and keep the pin under 3.5 ns.
+2. The free tap clock_tap_330, whose net drives four leaves up to 1 mm north of the
+   row at 1.003 ns of slew. Taps among their leaves, or a smaller span, are next.
+3. The clk_main insertion delay, 0.26 ns over its cap. The trunk takes about
+   1.6 ns to the far east spine at ss, and three structures were tried.
+4. The timing views relate the lane and readout ports to clk_main, since the model
+   writer keeps no arc on a clock generated inside the block.
 
 ## Tools
 
