@@ -58,6 +58,19 @@ ss.
    clk_main to clk_rd        530   -0.320     0.600  PASS
    clk_rd to clk_main        472    0.330     0.600  PASS
 
+The project's own steps of ``make signoff`` ended with ``signoff checks: 4
+passed, 4 failed``. The fast-corner clock reports in both modes, the divider-phase,
+four-state and scan-flush simulations on the final netlist and the floorplan check
+passed. The slow-corner clock reports failed in both modes on the clk_main
+insertion delay alone, the arrival summary with them, and the sign-off step with
+the command's verdict.
+
+After the run, pending rows for the three failed items were written, and
+``signoff run --only slack,clocks,electrical`` on the same build read all three as
+OPEN. ``make views`` on the same build passed every view check, with each corner's
+model within 0.0732 ns of the netlist and SPEF on outputs (tolerance 0.100 ns)
+and equal to it on checks to four decimals, and the altered model seen to fail.
+
 The table below sets run 09 against run 07.
 
 .. table:: Run 07 and run 09
