@@ -147,8 +147,11 @@ On trial F's tree, timed on global routes, it found 214 branches between 2.642 a
 2.904 ns and padded none.
 
 A trial route of the tree of section 5 without the forwarded-clock feed (make from
-the tree stage on run 07's placement) ran beside run 09 to check the later stages
-with the gate copies.
+the tree stage on run 07's placement, four threads) built its tree at 3.044 ns
+before the balance and 3.002 ns after, and routed. Its routed database was lost:
+its stage timing already read the new SPEF input, which its make had not
+extracted, and make deleted the database on that error. Run 09 is the first
+routed build of the tree.
 
 6. What failed or was not checked
 =================================
