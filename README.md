@@ -40,9 +40,9 @@ estimates.
 | Target | Specification | Measured in run 09 | Result |
 |---|---|---|---|
 | setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.501 ns in func, +6.718 ns in shift | met |
-| hold at ss, tt and ff, both modes | slack >= 0 | -0.029 ns at ff in both modes on one path, lane_clk flop to phase register; +0.013 ns at tt, +0.249 ns at ss | open |
-| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.841 ns in shift at the lane_clk flop; func met | open |
-| slew and load | 1.0 ns and the cells' and SRAM's load limits | one clock pin at 1.003 ns at ss; no pin over its load limit | open |
+| hold at ss, tt and ff, both modes | slack >= 0 | -0.029 ns at ff in both modes on one path, lane_clk flop to phase register, with +0.013 ns at tt and +0.249 ns at ss | open |
+| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.841 ns in shift at the lane_clk flop, met in func | open |
+| slew and load | 1.0 ns and the cells' and SRAM's load limits | one clock pin at 1.003 ns at ss, and no pin over its load limit | open |
 | clock-pin slew at typical | <= 150 ps | 146.7 ps | met |
 | insertion delay, clk_main sinks | <= 3.0 ns | 3.259 ns at ss, 1.303 ns at ff | open |
 | insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.115, clk_rd 3.112, lane_clk 2.652, rd_clk 3.215 ns | met |
