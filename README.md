@@ -92,7 +92,7 @@ The open items, each in signoff/pending with its figure, follow in order of work
 ## Tools
 
 The project needs these tools on the PATH: the `signoff` command (the project's
-sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD,
+sign-off, and only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD,
 Verilator 5, Icarus Verilog, KLayout, Magic and Netgen, with the sky130A kit at
 `$PDK_ROOT` (sky130_fd_sc_hd, sky130_sram_macros and the kit's OpenRCX rules).
 Nothing of the kit is copied into the repository.
