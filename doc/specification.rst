@@ -190,7 +190,8 @@ inversions bring the clock true to every tap. Below the spine every sink sits tw
 cells deep. Each clock gate is copied once for each group of up to eight nearby
 sinks, and each copy drives its group directly; up to six copies hang on a
 clkbuf_16 tap that stands among them. A free sink hangs on a clkbuf_16 leaf of up
-to 16 sinks, and up to four leaves on a tap on the row. The copies share their
+to 16 sinks, and up to four leaves on a clkbuf_16 tap that stands among its
+leaves, off the row, as the gate taps do. The copies share their
 gate's enable and test enable, and the clk_adc and clk_rd definitions name every
 copy of their gates.
 
@@ -201,7 +202,10 @@ routes at ss and pads each branch that arrives more than 0.20 ns before the late
 one, so that the latest branch is never padded. The forwarded-clock flip-flops sit
 beside their pins, each on an inverter fed by a relay of its own from its half
 row's root, and the ring's clock mux has a feed of its own two inverters from the
-pin.
+pin. The lane_clk flip-flop has two clkbuf_16 delay buffers ahead of its inverter.
+In shift it is an ordinary scan flip-flop, and without them it led the mean
+register arrival by 1.84 ns at ss in run 09, against the port skew limit of
+1.5 ns.
 
 6. Resets and modes
 ===================

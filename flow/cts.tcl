@@ -271,13 +271,6 @@ proc leaves_of {net loads {size ""}} {
     return [buffer_level $net $loads $size $clock_leaf_span $clock_leaf_buffer clock_leaf]
 }
 
-proc to_row {inst} {
-    lassign [$inst getLocation] x y
-    set row [row_of $y]
-    $inst setLocation {*}[free_point $x $row]
-    return $row
-}
-
 # Each gate is copied once for each group of nearby sinks, so that a gate
 # drives its group directly and no tap or leaf stands below it; in run 07 the
 # gate, its tap and its leaf took 1.35 ns at ss. The copies share the gate's
@@ -322,11 +315,13 @@ foreach gate $gates {
 }
 puts [format "cts: %d clock gate copies" $gate_copy_count]
 
-# Free clk_main sinks: taps of nearby leaves on the row
+# Free clk_main sinks: taps among their leaves, off the row, as the gate
+# taps stand. In run 09 a free tap on the row drove leaves up to 1 mm north
+# of it, and its far leaf input reached 1.003 ns of slew at ss.
 set leaves [leaves_of $root_net $ungated]
 foreach tap [buffer_level $root_net $leaves $clock_tap_size $clock_free_tap_span $clock_buffer clock_tap] {
-    set row [to_row [$tap getInst]]
-    dict lappend branch_inputs $row $tap
+    lassign [[$tap getInst] getLocation] x y
+    dict lappend branch_inputs [row_of $y] $tap
 }
 
 # The ring network behind the clock mux has no latency limit, only skew;
@@ -405,7 +400,7 @@ dict for {port path} $forwarded {
     set early [clock_buffer $clock_trunk_inverter clock_early $root_net $x $y]
     $clock_pin disconnect
     $clock_pin connect [output_net $early]
-    lappend forwarded_inputs [list [row_of $y] $x [$early findITerm A]]
+    lappend forwarded_inputs [list [row_of $y] $x [$early findITerm A] $port]
 }
 
 # ==============================================================================
@@ -564,6 +559,48 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     # places first, so that the next estimate routes the tree as built
     detailed_placement
     estimate_tree
+}
+
+# ==============================================================================
+# Forwarded-clock registers
+# ==============================================================================
+
+# In shift the forwarded-clock registers are scan flops on clk_main, and
+# sign-off judges their lead on the mean register arrival against a port
+# skew of 1.5 ns. In run 09 the lane_clk register led by 1.84 ns at ss and
+# its scan successor missed hold at ff by 0.029 ns, while the rd_clk
+# register led by 1.28 ns. Each register gets the delay buffers that
+# clock_forward_pads names ahead of its early inverter. The count is set
+# from routed figures, since the tree estimate of the mean moved by 0.2 ns
+# between trials of one structure.
+proc register_clock_pin {early} {
+    set load [lindex [loads_of [output_net $early]] 0]
+    return [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+}
+
+set forward_padded 0
+foreach entry $forwarded_inputs {
+    lassign $entry row x input port
+    set early   [$input getInst]
+    set arrival [get_property [register_clock_pin $early] arrival_max_rise]
+    set count   [dict get $clock_forward_pads $port]
+    for {set step 0} {$step < $count} {incr step} {
+        set delay [clock_buffer $clock_buffer clock_delay [$input getNet] {*}[$early getLocation]]
+        $input disconnect
+        $input connect [output_net $delay]
+        set input [$delay findITerm A]
+    }
+    incr forward_padded $count
+    puts [format "cts: %s register clock at %.3f ns, %d delay buffers" $port $arrival $count]
+}
+if {$forward_padded > 0} {
+    detailed_placement
+    estimate_tree
+}
+foreach entry $forwarded_inputs {
+    lassign $entry row x input port
+    set arrival [get_property [register_clock_pin [$input getInst]] arrival_max_rise]
+    puts [format "cts: %s register clock at %.3f ns on the tree as built" $port $arrival]
 }
 
 # Latest leaf arrival of every branch at the slow corner, latest first

@@ -309,7 +309,15 @@ foreach net [dict values $changed] {
     }
 }
 puts "eco: after repair, [violation_counts], [dict size $changed] nets to route"
-report_nets_over_target "round $round after repair, on estimates"
+set estimate_count [report_nets_over_target "round $round after repair, on estimates"]
+
+# A later round whose repair leaves as many nets over the target ends the
+# stage on the previous round's routed result. In run 09 rounds 2 and 3
+# each rerouted 220 nets in about 25 minutes and mended none of three.
+if {$round > 1 && $estimate_count >= $over_count} {
+    puts "eco: round $round, $over_count nets left over the slew target, which its repair does not reduce"
+    exit
+}
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 
 # Fill goes in before detailed routing, which eco_route.tcl runs in

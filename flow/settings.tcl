@@ -135,6 +135,14 @@ set clock_balance_rounds 2
 # the tree's clock balance: the first of a chain takes 0.25 to 0.28 ns
 set clock_pad_delay      0.27
 
+# Delay buffers ahead of each forwarded-clock register's early inverter.
+# Two clkbuf_16 pads add about 0.54 ns at ss: run 09's lane_clk register
+# at 1.32 ns then leads the mean of 3.16 ns by 1.30 against sign-off's 1.5,
+# and its pin at 2.65 ns comes to about 3.19 against the cap of 3.5. The
+# rd_clk register led by 1.28 ns and its pin stood at 3.22 ns, so it has
+# none.
+set clock_forward_pads   {lane_clk 2 rd_clk 0}
+
 # Lead (ns) that the ECO's clock trim leaves unpadded on each branch, so
 # that a padded branch stays ahead of the latest
 set clock_trim_slack     0.05
