@@ -295,7 +295,16 @@ does not touch the latest branch. Three structures were tried (run 08), and the
 miss stands in signoff/pending with its figure and cause.
 
 The ECO's rounds 2 and 3 changed nothing that mattered and cost about 30 minutes
-(section 3.3). The sign-off command with ``--release`` was not run on this build,
-since the run failed three checks and the session's time did not allow its hour.
+(section 3.3).
+
+The sign-off command with ``--release`` ran later on this build, from the clone
+of d777df3, with four cores and its own output folder (``signoff run
+signoff/tcspc_backend.toml --release -j 4``), in 50 minutes. Its verdict was the
+same as the run's own, with the record and goal checks passing as well.
+
+::
+
+   SIGNOFF FAIL tcspc_backend (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
 The clock-pin slew at typical, 146.7 ps, passes the limit of 150 ps but not the
 135 ps that the tree aimed at.

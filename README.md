@@ -27,7 +27,9 @@ on the same build. Every figure below comes from that run unless a row names
 another. Later commits change only the documents, records and pending rows. The
 block is not signed off: run 09's sign-off command ended with `SIGNOFF FAIL`,
 and release 1.0 hands off its routed database with the misses listed below and in
-signoff/pending. `signoff run --release` was not run on this build.
+signoff/pending. `signoff run signoff/tcspc_backend.toml --release`, run later
+on the same build, ended with `SIGNOFF FAIL` on the same three checks (slack,
+clocks and electrical) and passed the other 27.
 
 ## Targets and results
 
