@@ -24,7 +24,7 @@ Release 1.0 is commit d777df3, built by run 09: `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of that commit, from an empty build folder, with twelve threads,
 run once to the end without a stop, then `make views` and `make timing_summary`
 on the same build. Every figure below comes from that run unless a row names
-another. Later commits change only the documents, records and pending rows. The
+another. The commits between d777df3 and e3dc4ca change only the documents, records and pending rows, and commit 5343828 changes the clock tree and the ECO for run 10, which runs now. The
 block is not signed off: run 09's sign-off command ended with `SIGNOFF FAIL`,
 and release 1.0 hands off its routed database with the misses listed below and in
 signoff/pending. `signoff run signoff/tcspc_backend.toml --release`, run later
