@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # clock_trim.tcl
-# Clock branch balance on the routed tree's parasitics
+# Clock trim and repair on the routed tree's parasitics
 # ------------------------------------------------------------------------------
 
 # Sourced by eco.tcl once the slow corner's SPEF and the constraints are read.
@@ -45,6 +45,64 @@ proc trim_branch_driver {iterm} {
         set net [[$driver findITerm A] getNet]
     }
 }
+
+# ==============================================================================
+# Forwarded-clock registers
+# ==============================================================================
+
+# In shift, sign-off judges each forwarded-clock register's lead on the
+# registers' mean clock arrival against a port skew of 1.5 ns. In run 10 the
+# rd_clk register led by 1.52 ns after the ECO. The lead is read here on the
+# routed parasitics before any pad of this round, with the late derate, and a
+# register that leads by more than forward_lead_limit gets one delay buffer
+# for each pad delay of the excess, rounded up, ahead of its early inverter.
+# The branch pads below then raise the mean by about 0.13 ns (run 10), so a
+# lead at the limit reads about 1.36 ns at sign-off, which has no derate.
+set forward_lead_limit 1.30
+set forward_sum   0.0
+set forward_count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || [string match *u_macro* [get_full_name $pin]]} continue
+    set forward_sum [expr {$forward_sum + $arrival}]
+    incr forward_count
+}
+set forward_mean [expr {$forward_sum / $forward_count}]
+
+set forward_index 0
+foreach early [$block getInsts] {
+    if {![string match clock_early_* [$early getName]]} continue
+    set register_pin ""
+    foreach load [[[$early findITerm Y] getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+            set register_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+    }
+    set arrival [get_property [get_pins $register_pin] arrival_max_rise]
+    set lead    [expr {$forward_mean - $arrival}]
+    set count   [expr {max(0, int(ceil(($lead - $forward_lead_limit) / $clock_pad_delay)))}]
+    set input   [$early findITerm A]
+    lassign [$early getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set name "clock_forward_trim_[incr forward_index]"
+        set net   [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+        [$delay findITerm A] connect [$input getNet]
+        $input disconnect
+        [$delay findITerm X] connect $net
+        $input connect $net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set input [$delay findITerm A]
+    }
+    puts [format "clock_trim: %s at %.3f ns, %.3f ns ahead of the mean of %d registers, %d delay buffers" \
+        $register_pin $arrival $lead $forward_count $count]
+}
+
+# ==============================================================================
+# Branch balance
+# ==============================================================================
 
 # Branches of the clk_main trunk: taps fed by a spine. The ring's taps sit
 # on clk_cfg in this mode and are left alone.
@@ -103,3 +161,63 @@ foreach tap $trim_taps arrival $trim_arrivals {
 }
 puts [format "clock_trim: %d branches, latest %.3f ns, earliest %.3f ns, %d padded with %d buffers" \
     [llength $trim_taps] $trim_latest $trim_earliest $trim_padded $trim_count]
+
+# ==============================================================================
+# Gate copies
+# ==============================================================================
+
+# A gate copy drives its sinks directly, and in run 10 one lane copy with 7
+# sinks over 48 x 76 um gave 152.3 ps at tt against sign-off's clock-pin
+# limit of 150 ps (0.257 ns at ss, where tt reads about 0.59 of ss on these
+# nets). A copy whose sinks pass copy_slew_limit at ss gets a second copy for
+# the half of its sinks farther from it, on the same clock, enable and test
+# enable. The name keeps the copy pattern that the constraints' clk_adc and
+# clk_rd definitions match.
+set copy_slew_limit 0.225
+set copy_count 0
+foreach gate [$block getInsts] {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sinks {}
+    set worst 0.0
+    lassign [$gate getLocation] gate_x gate_y
+    foreach load [[$output getNet] getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max_rise]
+        set worst [expr {max($worst, $slew)}]
+        lassign [$load getAvgXY] found x y
+        lappend sinks [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $load]
+    }
+    if {$worst <= $copy_slew_limit || [llength $sinks] < 2} continue
+
+    regsub {_copy_[0-9]+$} [$gate getName] "" base
+    set index 1
+    while {[$block findInst "${base}_copy_$index"] ne "NULL"} {
+        incr index
+    }
+    set name "${base}_copy_$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+
+    set far [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $far {
+        lassign $item distance x y load
+        $load disconnect
+        $load connect $copy_net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $copy setPlacementStatus PLACED
+    incr copy_count
+    puts [format "clock_trim: %s at %.3f ns of slew, %d of %d sinks moved to %s" \
+        [$gate getName] $worst [llength $far] [llength $sinks] $name]
+}
+puts "clock_trim: $copy_count gate copies added"

@@ -187,10 +187,15 @@ proc buffer_macro_pin {inst_name pin_name} {
 
 # Repair leaves SRAM outputs over their 27.6 fF load limit, and SRAM inputs
 # at the slew limit: addr0[6] of a page A macro read 1.002 ns at ss in run
-# 06. Inputs are taken from 0.9 ns, a tenth inside the limit.
+# 06. Both are taken from a tenth inside the limit. Outputs were taken at
+# the limit itself until run 10, where sign-off's extraction read 28.2 fF
+# on dout1[20] of a gain macro that this step had left alone.
+set sram_load_limit 0.02756
+set_max_capacitance [expr {0.9 * $sram_load_limit}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set capacitance_report [sta::redirect_string_end]
+set_max_capacitance 1.0 [current_design]
 set_max_transition [expr {0.9 * $max_transition}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
