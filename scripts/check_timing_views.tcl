@@ -95,10 +95,12 @@ link_design  $design_name
 read_spef    $view_dir/${design_name}_$corner.spef
 
 # The model is written without the input driving cell, so the check reads
-# the constraint view without it too
+# the constraint view without it too. The three corners run side by side,
+# each with a copy of its own: with one shared file, run 11's slow and fast
+# checks read it half written and stopped.
 file mkdir $build_dir/views_check
 set source [open $view_dir/${design_name}_$mode.sdc]
-set target [open $build_dir/views_check/${mode}_undriven.sdc w]
+set target [open $build_dir/views_check/${mode}_${corner}_undriven.sdc w]
 while {[gets $source line] >= 0} {
     if {![string match "set_driving_cell *" $line]} {
         puts $target $line
@@ -106,7 +108,7 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
-read_sdc $build_dir/views_check/${mode}_undriven.sdc
+read_sdc $build_dir/views_check/${mode}_${corner}_undriven.sdc
 
 # The writer sets derating aside. Clock-to-output tables are read at the
 # constraints' output load, which the netlist carries too.
@@ -129,7 +131,7 @@ proc boundary_clock {clock} {
 # Generated clocks' master ports and the output loads, as the view states them
 set generated_master {}
 set output_load {}
-set channel [open $build_dir/views_check/${mode}_undriven.sdc]
+set channel [open $build_dir/views_check/${mode}_${corner}_undriven.sdc]
 while {[gets $channel line] >= 0} {
     if {[regexp {create_generated_clock -name (\S+) -source \[get_ports \{?([^\]\}]+)\}?\]} $line -> name port]} {
         dict set generated_master $name $port
