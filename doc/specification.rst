@@ -199,7 +199,11 @@ The tree's branches are balanced on global routes with each layer's own
 resistance: a branch that arrives early gets one clkbuf_16 delay buffer for each
 0.27 ns of its lead. After routing, the ECO times every branch on the extracted
 routes at ss and pads each branch that arrives more than 0.20 ns before the latest
-one, so that the latest branch is never padded. The forwarded-clock flip-flops sit
+one, so that the latest branch is never padded. The same step pads a forwarded-clock
+flip-flop whose lead over the mean register arrival, read with the late derate
+before the round's pads, passes 1.30 ns, and gives a
+gate copy whose sinks pass 0.225 ns of slew at ss a second copy for the half of
+its sinks farther from it. The forwarded-clock flip-flops sit
 beside their pins, each on an inverter fed by a relay of its own from its half
 row's root, and the ring's clock mux has a feed of its own two inverters from the
 pin. The lane_clk flip-flop has two clkbuf_16 delay buffers ahead of its inverter.

@@ -139,8 +139,8 @@ set clock_pad_delay      0.27
 # Two clkbuf_16 pads add about 0.54 ns at ss: run 09's lane_clk register
 # at 1.32 ns then leads the mean of 3.16 ns by 1.30 against sign-off's 1.5,
 # and its pin at 2.65 ns comes to about 3.19 against the cap of 3.5. The
-# rd_clk register led by 1.28 ns and its pin stood at 3.22 ns, so it has
-# none.
+# rd_clk register has none here, and the ECO pads it by its routed lead,
+# which came to 1.52 ns in shift in run 10 (flow/clock_trim.tcl).
 set clock_forward_pads   {lane_clk 2 rd_clk 0}
 
 # Lead (ns) that the ECO's clock trim leaves unpadded on each branch, so

@@ -2,17 +2,17 @@ name,figure,value
 tcspc_backend,bench_events_per_cycle,4
 tcspc_backend,bench_workload_end_ns,417875
 tcspc_backend,bench_workload_start_ns,207475
-tcspc_backend,cell_area_um2,525605
+tcspc_backend,cell_area_um2,526720
 tcspc_backend,core_area_um2,7.09781e+06
 tcspc_backend,die_area_um2,7.21327e+06
-tcspc_backend,excepted_endpoints,5532
+tcspc_backend,excepted_endpoints,5508
 tcspc_backend,exceptions,21
-tcspc_backend,hold_slack_ns,-0.029043
+tcspc_backend,hold_slack_ns,0.014052
 tcspc_backend,max_delays_ns,12.5
 tcspc_backend,multicycles,3
 tcspc_backend,period_ns,12.5
-tcspc_backend,power_mw,148.335
-tcspc_backend,setup_slack_ns,2.50068
+tcspc_backend,power_mw,148.022
+tcspc_backend,setup_slack_ns,2.52099
 tcspc_backend,synth_cells,46634
-tcspc_backend,timed_endpoints,47065
-tcspc_backend,wire_length_um,2.81176e+06
+tcspc_backend,timed_endpoints,47077
+tcspc_backend,wire_length_um,2.80394e+06

@@ -14,82 +14,99 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 09: the eight histogram pages in four
+The picture shows the routed layout of run 11: the eight histogram pages in four
 quadrant columns at the north, the two gain macros in the gain row, and the lanes,
 serializers and correction pipelines in the south band.
+
+## State
+
+Run 11 is the first run whose sign-off command ended with `SIGNOFF PASS`, at
+commit 05e7ec3. It took run 10's routed database through the ECO of that commit,
+whose changes lie in the ECO stage alone, so its stages up to routing are run
+10's (`SIGNOFF_RECORD=1 make signoff` in a fresh clone of 5343828, from an empty
+build folder, with twelve threads). No single run of one commit from an empty
+build folder has yet ended with `SIGNOFF PASS`. The block is not signed off
+against the specification either: the clk_main insertion delay is 3.254 ns at
+ss against the cap of 3.0 ns, after three tree structures, and stands in
+signoff/pending. runs/10_forwarded_pads.rst and runs/11_eco_clock_repair.rst
+record both runs.
 
 ## Release 1.0
 
 Release 1.0 is commit d777df3, built by run 09: `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of that commit, from an empty build folder, with twelve threads,
 run once to the end without a stop, then `make views` and `make timing_summary`
-on the same build. Every figure below comes from that run unless a row names
-another. The commits between d777df3 and e3dc4ca change only the documents, records and pending rows, and commit 5343828 changes the clock tree and the ECO for run 10, which runs now. The
-block is not signed off: run 09's sign-off command ended with `SIGNOFF FAIL`,
-and release 1.0 hands off its routed database with the misses listed below and in
-signoff/pending. `signoff run signoff/tcspc_backend.toml --release`, run later
-on the same build, ended with `SIGNOFF FAIL` on the same three checks (slack,
-clocks and electrical) and passed the other 27.
+on the same build. The timing summary and the integration notes give run 09's
+figures. The block was not signed off at release 1.0: run 09's sign-off command
+ended with `SIGNOFF FAIL` on slack, clocks and electrical, and release 1.0 hands
+off its routed database with those misses. `signoff run
+signoff/tcspc_backend.toml --release`, run later on the same build, ended with
+`SIGNOFF FAIL` on the same three checks and passed the other 27. Runs 10 and 11
+fixed all three at their causes, and no release has been cut from them.
 
 ## Targets and results
 
-The table below holds the specification's targets against run 09, which
-runs/09_release.rst records. The sign-off figures come from the sign-off command,
-the clock figures from scripts/clock_report.tcl in the same run on the sign-off
+The table below holds the specification's targets against run 11, with release
+1.0 (run 09) beside it. The sign-off figures come from the sign-off command, the
+clock figures from scripts/clock_report.tcl in the same run on the sign-off
 parasitics. Figures that rest on the SRAM's typical-only Liberty view are
-estimates.
+estimates. The result column judges run 11.
 
-| Target | Specification | Measured in run 09 | Result |
-|---|---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.501 ns in func, +6.718 ns in shift | met |
-| hold at ss, tt and ff, both modes | slack >= 0 | -0.029 ns at ff in both modes on one path, lane_clk flop to phase register, with +0.013 ns at tt and +0.249 ns at ss | open |
-| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.841 ns in shift at the lane_clk flop, met in func | open |
-| slew and load | 1.0 ns and the cells' and SRAM's load limits | one clock pin at 1.003 ns at ss, and no pin over its load limit | open |
-| clock-pin slew at typical | <= 150 ps | 146.7 ps | met |
-| insertion delay, clk_main sinks | <= 3.0 ns | 3.259 ns at ss, 1.303 ns at ff | open |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | at ss clk_adc 3.115, clk_rd 3.112, lane_clk 2.652, rd_clk 3.215 ns | met |
-| skew within a domain and on crossings | <= 0.6 ns | at ss clk_main 0.477, clk_adc 0.348, clk_rd 0.151 ns, crossings within 0.330 ns | met |
-| throughput | 4 events per cycle | 4.0 | met |
-| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 55,601 placed | met |
-| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | met |
-| signal layers | met1 to met4 | no signal wire on met5 | met |
-| static drop per rail | <= 3% | 0.05% (estimate, fed over every met5 strap) | met |
-| power at the workload | none | 148.3 mW (estimate, typical-only SRAM view) | |
-| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | met |
+| Target | Specification | Run 09 (release 1.0) | Run 11 | Result |
+|---|---|---|---|---|
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.501 ns func, +6.718 ns shift | +2.521 ns func, +6.691 ns shift | met |
+| hold at ss, tt and ff, both modes | slack >= 0 | -0.029 ns at ff | +0.014 ns at ff in func, +0.051 ns in shift | met |
+| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.841 ns in shift | 1.373 ns in shift, 0.221 ns for clk_main in func | met |
+| slew and load | 1.0 ns and the cells' and SRAM's load limits | 1.003 ns at one clock pin | 0.827 ns, SRAM outputs within 22.9 fF of 27.56 | met |
+| clock-pin slew at typical | <= 150 ps | 146.7 ps | 133.0 ps | met |
+| insertion delay, clk_main sinks | <= 3.0 ns | 3.259 ns at ss | 3.254 ns at ss | open |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 3.115, clk_rd 3.112, lane_clk 2.652, rd_clk 3.215 ns | clk_adc 3.146, clk_rd 3.050, lane_clk 3.126, rd_clk 3.438 ns | met |
+| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.477, clk_adc 0.348 ns | clk_main 0.542, clk_adc 0.322, clk_rd 0.087 ns | met |
+| throughput | 4 events per cycle | 4.0 | 4.0 | met |
+| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 55,601 placed | 46,634 synthesized, 55,848 placed | met |
+| outline | 1.5:1, long side south, 46% | die 7,213,268 um2 | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | met |
+| signal layers | met1 to met4 | no signal wire on met5 | no signal wire on met5 | met |
+| static drop per rail | <= 3% | 0.05% | 0.05% (estimate, fed over every met5 strap) | met |
+| power at the workload | none | 148.3 mW | 148.0 mW (estimate, typical-only SRAM view) | |
+| DRC, LVS and antennas | clean | clean | 0 markers, LVS matched, no antenna net | met |
 
 ## Status
 
-Run 09's sign-off command passed 26 checks, among them bench, gate-level
-simulation, coverage (98.4% of lines, 98.2% of branches), mutants (27 of 30, 19
-of 20), equivalence, crossings, routing, antenna, DRC, LVS, power and static
-drop, and failed three: slack, clocks and electrical, each on one item. The
-project's own checks passed at ff in both modes and failed at ss on the clk_main
-insertion delay alone. doc/timing.rst gives the slack of every clock and crossing
-of run 09.
+Run 11's sign-off command passed all 29 of its checks, among them bench,
+gate-level simulation, coverage (98.4% of lines, 98.2% of branches), mutants (27
+of 30, 19 of 20), equivalence, crossings, slack, clocks, electrical, routing,
+antenna, DRC, LVS, power and static drop. The project's own checks passed at ff
+in both modes, and the divider-phase, four-state and scan-flush simulations and
+the floorplan check passed; the slow-corner clock reports failed on the clk_main
+insertion delay alone (`signoff checks: 5 passed, 3 failed`). doc/timing.rst
+gives the slack of every clock and crossing of run 09, and was not generated
+again from run 11.
 
-The tree of run 09 is a clkinv_16 trunk with the clock gates copied beside their
-sinks (runs/08_clock_tree_structures.rst). Against run 07 it took the clk_main
-insertion delay from 3.736 to 3.259 ns and the skew from 0.894 to 0.477 ns, and
-brought the divided clocks and both forwarded pins under 3.5 ns. The ECO repairs
-slew on its own routed result and trims the clock branches on the routed
-parasitics, and the stage timing reads extracted SPEF as sign-off does.
+Run 10 added two delay buffers ahead of the lane_clk flip-flop, put the free
+clock taps among their leaves and made the ECO end a round that mends nothing.
+Run 11's ECO pads a forwarded-clock flip-flop by its routed lead, splits gate
+copies whose sinks pass 0.225 ns of slew at ss, and buffers SRAM outputs from
+0.9 of their load limit.
 
 The RTL is frozen at commit 20af8dc. Synthesis at rate-counter width 12 gives
 366,967 um2 of cells, 417,311 um2 after scan replacement, and 2,845,385 um2 of
 macros. At 46% utilization and 1.5:1 that gives a core of 3,261.86 x 2,176.00 um.
 
-The open items, each in signoff/pending with its figure, follow in order of work.
+The open items follow in order of work.
 
-1. The lane_clk flip-flop's own early feed. It clocks the flip-flop 1.3 ns at ss
-   before the mean of the registers, which gives the hold miss at ff on its scan
-   path into the phase register and the port skew in shift. Two delay buffers on
-   the feed would meet both and keep the pin under 3.5 ns.
-2. The free tap clock_tap_330, whose net drives four leaves up to 1 mm north of the
-   row at 1.003 ns of slew. Taps among their leaves, or a smaller span, are next.
-3. The clk_main insertion delay, 0.26 ns over its cap. The trunk takes about
-   1.6 ns to the far east spine at ss, and three structures were tried.
+1. One `SIGNOFF_RECORD=1 make signoff` of the current commit in a fresh clone
+   from an empty build folder, to confirm run 11 without a resumed build (the
+   commits after 05e7ec3 change the view check, comments and documents only), then
+   `make views`, `make timing_summary` and `signoff run --release` on that build
+   for a release 1.1.
+2. The clk_main insertion delay, 0.254 ns over its cap. The trunk takes about
+   1.6 ns to the far east spine at ss, and three structures were tried. It stands
+   in signoff/pending.
+3. The narrow margins of run 11: hold at ff +0.014 ns on a lane input, the rd_clk
+   pin at 3.438 ns against 3.5, clk_main skew 0.542 ns against 0.6.
 4. The timing views relate the lane and readout ports to clk_main, since the model
-   writer keeps no arc on a clock generated inside the block.
+   writer keeps no arc on a clock generated inside the block. It stands in
+   signoff/pending as timing_views.
 
 ## Tools
 
