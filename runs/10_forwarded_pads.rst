@@ -123,7 +123,7 @@ Run 09's free taps stood on the row, and clock_tap_330 on the north row drove
 four leaves up to 1 mm north of it, 1.003 ns of slew at ss on the far leaf
 input. A free tap now stands at the centroid of its leaves, and the spine's drop
 reaches it. Four placements of the free taps were built on run 09's placement
-and timed on global routes at ss; the table below gives the latest leaf after
+and timed on global routes at ss. The table below gives the latest leaf after
 each balance round of the tree script. The last row changes the gate copies'
 group size as well, and is a trial for the clock-pin slew of section 4.
 
@@ -208,7 +208,7 @@ The rd_clk flip-flop, which the fix left without delay buffers, came to 1.66 ns
 at ss against a mean of 3.183 ns in shift, 0.024 ns over the port skew limit. Its
 lead in run 09 was read from the pin's arrival less the lane_clk pin's 1.33 ns
 from clock to pin, and that estimate was 0.2 ns short. The lane_clk flip-flop
-passed; a probe on the final database read it at 1.901 ns with the late derate,
+passed. A probe on the final database read it at 1.901 ns with the late derate,
 against 1.743 ns for the rd_clk flip-flop.
 
 The clock-pin slew at tt failed on the seven sinks of one lane gate copy,

@@ -170,16 +170,16 @@ repaired and routed them, and round 3 found none.
 Run 11 did not start from an empty build folder. Its result stands for a fresh
 clone of 05e7ec3 only because the flow redoes a stage when the content of its
 inputs changes and the stages up to routing repeat exactly at a fixed thread
-count; a fresh run of one commit to SIGNOFF PASS has not been made.
+count. A fresh run of one commit to SIGNOFF PASS has not been made.
 
 The clk_main insertion delay misses the specification's cap of 3.0 ns by
-0.254 ns, at a bank register of group 0, after the three structures of run 08;
-it stands in signoff/pending. Its figure did not move in runs 10 and 11, since
+0.254 ns, at a bank register of group 0, after the three structures of run 08.
+It stands in signoff/pending. Its figure did not move in runs 10 and 11, since
 the ECO never pads the latest branch.
 
-The margins are small in three places: hold at ff in func (+0.014 ns, on a lane
-input), the rd_clk pin (3.438 ns against 3.5), and clk_main skew (0.542 ns
-against 0.6). The rd_clk pin took the whole 0.27 ns of its delay buffer; a
+Three margins are small. Hold at ff in func is +0.014 ns on a lane input, the
+rd_clk pin stands at 3.438 ns against 3.5, and clk_main skew is 0.542 ns against
+0.6. The rd_clk pin took the whole 0.27 ns of its delay buffer, and a
 smaller delay cell was not tried.
 
 The ECO's rule that ends a round which mends nothing was again not exercised

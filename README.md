@@ -77,7 +77,7 @@ gate-level simulation, coverage (98.4% of lines, 98.2% of branches), mutants (27
 of 30, 19 of 20), equivalence, crossings, slack, clocks, electrical, routing,
 antenna, DRC, LVS, power and static drop. The project's own checks passed at ff
 in both modes, and the divider-phase, four-state and scan-flush simulations and
-the floorplan check passed; the slow-corner clock reports failed on the clk_main
+the floorplan check passed. The slow-corner clock reports failed on the clk_main
 insertion delay alone (`signoff checks: 5 passed, 3 failed`). doc/timing.rst
 gives the slack of every clock and crossing of run 09, and was not generated
 again from run 11.
@@ -102,8 +102,9 @@ The open items follow in order of work.
 2. The clk_main insertion delay, 0.254 ns over its cap. The trunk takes about
    1.6 ns to the far east spine at ss, and three structures were tried. It stands
    in signoff/pending.
-3. The narrow margins of run 11: hold at ff +0.014 ns on a lane input, the rd_clk
-   pin at 3.438 ns against 3.5, clk_main skew 0.542 ns against 0.6.
+3. The narrow margins of run 11. Hold at ff is +0.014 ns on a lane input, the
+   rd_clk pin stands at 3.438 ns against 3.5, and clk_main skew is 0.542 ns
+   against 0.6.
 4. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views.
