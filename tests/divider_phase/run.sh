@@ -34,7 +34,7 @@ else
 fi
 
 # Kit cells as zero-delay functional models, flops with one unit of delay
-iverilog -g2012 -o "$WORK_DIR/divider_phase.vvp" -s divider_phase_tb \
+iverilog -g2012 -o "$WORK_DIR/divider_phase.vvp" -s divider_phase_tb -I tests/common \
     -DFUNCTIONAL -DUNIT_DELAY=#1 "${defines[@]}" \
     tests/divider_phase/divider_phase_tb.sv "${design_files[@]}" "$SRAM_MODEL" \
     "$CELL_DIR/primitives.v" "$CELL_DIR/sky130_fd_sc_hd.v" \

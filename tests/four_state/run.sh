@@ -26,7 +26,7 @@ log=$WORK_DIR/four_state_$name.log
 
 # Kit cells as functional models, flops with one unit of delay
 start=$(date +%s)
-iverilog -g2012 -o "$WORK_DIR/four_state_$name.vvp" -s four_state_tb \
+iverilog -g2012 -o "$WORK_DIR/four_state_$name.vvp" -s four_state_tb -I tests/common \
     -DFUNCTIONAL -DUNIT_DELAY=#1 \
     tests/four_state/four_state_tb.sv "${design_files[@]}" "$SRAM_MODEL" \
     "$CELL_DIR/primitives.v" "$CELL_DIR/sky130_fd_sc_hd.v" \

@@ -27,7 +27,7 @@ python3 tests/scan_flush/scan_chains.py "$NETLIST" "$WORK_DIR/scan_chains.svh" \
 head -1 "$WORK_DIR/scan_chains.txt"
 
 # Kit cells as functional models, flops with one unit of delay
-iverilog -g2012 -o "$WORK_DIR/scan_flush.vvp" -s scan_flush_tb -I "$WORK_DIR" \
+iverilog -g2012 -o "$WORK_DIR/scan_flush.vvp" -s scan_flush_tb -I tests/common -I "$WORK_DIR" \
     -DFUNCTIONAL -DUNIT_DELAY=#1 \
     tests/scan_flush/scan_flush_tb.sv "$NETLIST" "$SRAM_MODEL" \
     "$CELL_DIR/primitives.v" "$CELL_DIR/sky130_fd_sc_hd.v" \
