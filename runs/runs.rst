@@ -32,13 +32,14 @@ Area is the standard-cell and macro area over the core.
    09    inverter trunk, gate copies, ECO   GDS          +2.501    n/a       -0.029    0         0      48.4%
    10    forwarded pads, free taps          GDS          +2.528    n/a       +0.013    0         0      48.5%
    11    ECO clock repair on run 10         GDS          +2.521    n/a       +0.014    0         0      48.5%
+   12    release 1.1, fresh clone           GDS          +2.521    n/a       +0.014    0         0      48.5%
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
 03_clock_tree_and_routing.rst, 04_clock_rows_and_eco.rst, 05_make_signoff.rst,
 06_eco_in_chain.rst, 07_second_eco_repair.rst, 08_clock_tree_structures.rst,
-09_release.rst, 10_forwarded_pads.rst and 11_eco_clock_repair.rst. The rows of
-runs 03 to 11 that reached GDS or the ECO give the
+09_release.rst, 10_forwarded_pads.rst, 11_eco_clock_repair.rst and
+12_release_1_1.rst. The rows of runs 03 to 12 that reached GDS or the ECO give the
 sign-off command's figures, with setup and hold the worst over both modes and all
 corners. The failed first routing of run 03 stopped on output hold at the
 forwarded clocks. Run 04b gives only the checks that ran on the ECO's result, and
@@ -50,9 +51,10 @@ functional hold is met. Runs 06 and 07 met every setup and hold item in both mod
 at all corners, with the worst hold at ff. Run 09's worst hold is at ff in both
 modes, from the lane_clk flip-flop and three lane inputs. Run 11 took run 10's
 routed database through a changed ECO, and its stages up to routing are run
-10's; it is the first run whose sign-off command ended with SIGNOFF PASS. The
-sign-off command gives no total negative slack, so that column reads n/a for
-runs 05 to 11. runs/signoff.csv holds the figures of run 11 as the sign-off
-command recorded them.
+10's; it is the first run whose sign-off command ended with SIGNOFF PASS. Run 12
+built commit 2cd10cf in a fresh clone from an empty build folder, and its final
+netlist and DEF equal run 11's byte for byte. The sign-off command gives no total negative
+slack, so that column reads n/a for runs 05 to 12. runs/signoff.csv holds the
+figures of run 12 as the sign-off command recorded them.
 
-runs/layout.png is drawn by scripts/layout_picture.py from run 11's final.gds.
+runs/layout.png is drawn by scripts/layout_picture.py from run 12's final.gds.

@@ -14,45 +14,46 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 11: the eight histogram pages in four
-quadrant columns at the north, the two gain macros in the gain row, and the lanes,
-serializers and correction pipelines in the south band.
+The picture shows the routed layout of run 12, release 1.1: the eight histogram
+pages in four quadrant columns at the north, the two gain macros in the gain row,
+and the lanes, serializers and correction pipelines in the south band.
 
 ## State
 
-Run 11 is the first run whose sign-off command ended with `SIGNOFF PASS`, at
-commit 05e7ec3. It took run 10's routed database through the ECO of that commit,
-whose changes lie in the ECO stage alone, so its stages up to routing are run
-10's (`SIGNOFF_RECORD=1 make signoff` in a fresh clone of 5343828, from an empty
-build folder, with twelve threads). No single run of one commit from an empty
-build folder has yet ended with `SIGNOFF PASS`. The block is not signed off
-against the specification either: the clk_main insertion delay is 3.254 ns at
-ss against the cap of 3.0 ns, after three tree structures, and stands in
-signoff/pending. runs/10_forwarded_pads.rst and runs/11_eco_clock_repair.rst
-record both runs.
-
-## Release 1.0
-
-Release 1.0 is commit d777df3, built by run 09: `SIGNOFF_RECORD=1 make signoff`
+Release 1.1 is commit 2cd10cf, built by run 12: `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of that commit, from an empty build folder, with twelve threads,
-run once to the end without a stop, then `make views` and `make timing_summary`
-on the same build. The timing summary and the integration notes give run 09's
-figures. The block was not signed off at release 1.0: run 09's sign-off command
-ended with `SIGNOFF FAIL` on slack, clocks and electrical, and release 1.0 hands
-off its routed database with those misses. `signoff run
-signoff/tcspc_backend.toml --release`, run later on the same build, ended with
-`SIGNOFF FAIL` on the same three checks and passed the other 27. Runs 10 and 11
-fixed all three at their causes, and no release has been cut from them.
+run once to the end without a stop, then `make views`, `make timing_summary` and
+`signoff run signoff/tcspc_backend.toml --release` on the same build. The sign-off
+command ended with `SIGNOFF PASS` on all 29 of its checks, and with `--release`
+it ended with `SIGNOFF PASS` on 30, the record check among them. The README's
+figures, the timing summary and the integration notes come from run 12.
+runs/12_release_1_1.rst records the run.
+
+The sign-off command signs the block off. The project's own clock report holds
+one target of the specification that the sign-off command does not check, and
+that target is missed: the clk_main insertion delay is 3.254 ns at ss against
+the cap of 3.0 ns, after three tree structures. It stands in signoff/pending as
+clock_insertion. The own checks of `make signoff` end with `signoff checks: 5
+passed, 3 failed` on it alone, so `make signoff` exits with an error.
+
+Run 12's final netlist and DEF equal those of run 11, which had taken run 10's
+routed build through the ECO of commit 05e7ec3. The commits after 2cd10cf change
+the own simulations' shared test device and the documents only.
+
+Release 1.0 is commit d777df3, built by run 09 in the same way. Its sign-off
+command ended with `SIGNOFF FAIL` on slack, clocks and electrical, and so did
+`signoff run --release` on its build, which passed the other 27 checks. Runs 10
+and 11 fixed all three at their causes.
 
 ## Targets and results
 
-The table below holds the specification's targets against run 11, with release
-1.0 (run 09) beside it. The sign-off figures come from the sign-off command, the
-clock figures from scripts/clock_report.tcl in the same run on the sign-off
-parasitics. Figures that rest on the SRAM's typical-only Liberty view are
-estimates. The result column judges run 11.
+The table below holds the specification's targets against run 12 (release 1.1),
+with release 1.0 (run 09) beside it. The sign-off figures come from the sign-off
+command, the clock figures from scripts/clock_report.tcl in the same run on the
+sign-off parasitics. Figures that rest on the SRAM's typical-only Liberty view are
+estimates. The result column judges run 12.
 
-| Target | Specification | Run 09 (release 1.0) | Run 11 | Result |
+| Target | Specification | Run 09 (release 1.0) | Run 12 (release 1.1) | Result |
 |---|---|---|---|---|
 | setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.501 ns func, +6.718 ns shift | +2.521 ns func, +6.691 ns shift | met |
 | hold at ss, tt and ff, both modes | slack >= 0 | -0.029 ns at ff | +0.014 ns at ff in func, +0.051 ns in shift | met |
@@ -72,21 +73,20 @@ estimates. The result column judges run 11.
 
 ## Status
 
-Run 11's sign-off command passed all 29 of its checks, among them bench,
+Run 12's sign-off command passed all 29 of its checks, among them bench,
 gate-level simulation, coverage (98.4% of lines, 98.2% of branches), mutants (27
 of 30, 19 of 20), equivalence, crossings, slack, clocks, electrical, routing,
 antenna, DRC, LVS, power and static drop. The project's own checks passed at ff
 in both modes, and the divider-phase, four-state and scan-flush simulations and
 the floorplan check passed. The slow-corner clock reports failed on the clk_main
-insertion delay alone (`signoff checks: 5 passed, 3 failed`). doc/timing.rst
-gives the slack of every clock and crossing of run 09, and was not generated
-again from run 11.
+insertion delay alone. `make views` built every view and passed its checks.
+doc/timing.rst gives the slack of every clock and crossing of run 12.
 
 Run 10 added two delay buffers ahead of the lane_clk flip-flop, put the free
 clock taps among their leaves and made the ECO end a round that mends nothing.
 Run 11's ECO pads a forwarded-clock flip-flop by its routed lead, splits gate
 copies whose sinks pass 0.225 ns of slew at ss, and buffers SRAM outputs from
-0.9 of their load limit.
+0.9 of their load limit. Run 12 repeated both from an empty build folder.
 
 The RTL is frozen at commit 20af8dc. Synthesis at rate-counter width 12 gives
 366,967 um2 of cells, 417,311 um2 after scan replacement, and 2,845,385 um2 of
@@ -94,20 +94,19 @@ macros. At 46% utilization and 1.5:1 that gives a core of 3,261.86 x 2,176.00 um
 
 The open items follow in order of work.
 
-1. One `SIGNOFF_RECORD=1 make signoff` of the current commit in a fresh clone
-   from an empty build folder, to confirm run 11 without a resumed build (the
-   commits after 05e7ec3 change the view check, comments and documents only), then
-   `make views`, `make timing_summary` and `signoff run --release` on that build
-   for a release 1.1.
-2. The clk_main insertion delay, 0.254 ns over its cap. The trunk takes about
-   1.6 ns to the far east spine at ss, and three structures were tried. It stands
-   in signoff/pending.
-3. The narrow margins of run 11. Hold at ff is +0.014 ns on a lane input, the
+1. The clk_main insertion delay, 0.254 ns over its cap at a bank register of
+   group 0. The trunk takes about 1.6 ns to the far east spine at ss, and three
+   structures were tried. It stands in signoff/pending.
+2. The narrow margins of run 12. Hold at ff is +0.014 ns on a lane input, the
    rd_clk pin stands at 3.438 ns against 3.5, and clk_main skew is 0.542 ns
    against 0.6.
-4. The timing views relate the lane and readout ports to clk_main, since the model
+3. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views.
+4. The ECO's rule that ends a round which mends nothing has not been exercised in
+   a run. The ECO repairs hold at ss in the functional mode only, and reports hold
+   at ff. The antenna repair loop is written twice, in flow/route.tcl and
+   flow/eco_route.tcl.
 
 ## Tools
 
