@@ -53,8 +53,8 @@ modes, from the lane_clk flip-flop and three lane inputs. Run 11 took run 10's
 routed database through a changed ECO, and its stages up to routing are run
 10's; it is the first run whose sign-off command ended with SIGNOFF PASS. Run 12
 built commit 2cd10cf in a fresh clone from an empty build folder, and its final
-netlist and DEF equal run 11's byte for byte. The sign-off command gives no total negative
-slack, so that column reads n/a for runs 05 to 12. runs/signoff.csv holds the
-figures of run 12 as the sign-off command recorded them.
+netlist and DEF equal run 11's byte for byte. The sign-off command gives no total
+negative slack, so that column reads n/a for runs 05 to 12. runs/signoff.csv holds
+the figures of run 12 as the sign-off command recorded them.
 
 runs/layout.png is drawn by scripts/layout_picture.py from run 12's final.gds.
