@@ -252,8 +252,30 @@ foreach inst [$block getInsts] {
 }
 set south_y [expr {([$core yMin] + $gain_base) / 2}]
 
+# The bank logic lies in the channel between the page B and page A rows. In
+# run 12 its branches hung on spines of the row above the gain row, whose
+# drops ran 500 um north round the page B macros. The tap inputs of two
+# such spines read 0.53 and 0.76 ns of slew at ss, and their branches held
+# the latest sinks. Branches north of the page B row hang on a third row
+# along the middle of that channel.
+set page_b_top  ""
+set page_a_base ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[string match *u_page_b* $name]} {
+        set page_b_top [expr {$page_b_top eq "" ? [[$inst getBBox] yMax] : max($page_b_top, [[$inst getBBox] yMax])}]
+    } elseif {[string match *u_page_a* $name]} {
+        set page_a_base [expr {$page_a_base eq "" ? [[$inst getBBox] yMin] : min($page_a_base, [[$inst getBBox] yMin])}]
+    }
+}
+set north_y [expr {($page_b_top + $page_a_base) / 2}]
+
 proc row_of {y} {
-    return [expr {$y < $::gain_base ? $::south_y : $::spine_y}]
+    if {$y < $::gain_base} {
+        return $::south_y
+    }
+    return [expr {$y > $::page_b_top ? $::north_y : $::spine_y}]
 }
 
 # ==============================================================================
@@ -276,7 +298,7 @@ proc leaves_of {net loads {size ""}} {
 # gate, its tap and its leaf took 1.35 ns at ss. The copies share the gate's
 # enable and test enable, and the taps of their clock inputs stand among
 # them, off the row, so that the spine drives the drop.
-set branch_inputs [dict create $spine_y {} $south_y {}]
+set branch_inputs [dict create $spine_y {} $south_y {} $north_y {}]
 set gate_copy_count 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -420,7 +442,10 @@ set trunk_net [output_net $port_root]
 # Each half row has one relay for each group of its spines, halfway from
 # the pin to the group, so that no inverter drives a whole half row. Spine
 # inputs load the relay at 38 fF each.
-foreach row [list $spine_y $south_y] {
+foreach row [list $spine_y $south_y $north_y] {
+    if {[llength [dict get $branch_inputs $row]] == 0} {
+        error "cts: no branch on the clock row at y [expr {$row / double($dbu)}] um"
+    }
     set spines [buffer_level $root_net [dict get $branch_inputs $row] $clock_spine_size $clock_spine_span \
         $clock_trunk_inverter clock_spine $row]
     set spine_xs [lsort -integer [lmap spine $spines {lindex [pin_point $spine] 0}]]
@@ -431,6 +456,7 @@ foreach row [list $spine_y $south_y] {
         dict lappend halves $half [concat [pin_point $spine] [list $spine]]
     }
     dict for {half items} $halves {
+        if {[llength $items] == 0} continue
         set root [clock_buffer $clock_trunk_inverter clock_root $trunk_net $root_x $root_y]
         foreach entry $forwarded_inputs {
             lassign $entry forward_row forward_x early_input
@@ -485,8 +511,12 @@ foreach load $cfg_loads {
 
 # Branches that reach their leaves early get delay buffers at their input,
 # as many as their lead holds, until every branch is within a buffer delay
-# of the latest. The forwarded-clock registers run early by design and are
-# left out.
+# of a target that sits clock_balance_margin before the latest unpadded
+# branch. The forwarded-clock registers run early by design and are left
+# out. The ECO's clock trim finishes the balance on the routed parasitics.
+# In run 12 this step padded every branch up to the estimated latest, and
+# after routing a branch with three pads came out latest, 0.22 ns after
+# the latest unpadded one.
 # Arrivals come from global routes: placement's estimate puts every clock
 # wire on met3, and in run 03 the branches that it padded most came out
 # latest once their drops were routed on met1 and met2.
@@ -538,10 +568,13 @@ foreach input [concat {*}[dict values $branch_inputs]] {
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set arrivals [lmap input $balanced {branch_arrival $input}]
     set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$round == 0} {
+        set balance_target [expr {$latest - $clock_balance_margin}]
+    }
     set padded 0
     foreach input $balanced arrival $arrivals {
-        set count [expr {int(($latest - $arrival) / $clock_pad_delay)}]
-        if {$latest - $arrival < $clock_balance_step || $count == 0} continue
+        set count [expr {int(($balance_target - $arrival) / $clock_pad_delay)}]
+        if {$count <= 0} continue
         for {set step 0} {$step < $count} {incr step} {
             set inst [$input getInst]
             set delay [clock_buffer $clock_buffer clock_delay [$input getNet] {*}[$inst getLocation]]
@@ -551,8 +584,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         }
         incr padded $count
     }
-    puts [format "cts: balance round %d, latest leaf %.3f ns, earliest %.3f ns, %d delay buffers" \
-        $round $latest [tcl::mathfunc::min {*}$arrivals] $padded]
+    puts [format "cts: balance round %d, latest leaf %.3f ns, earliest %.3f ns, target %.3f ns, %d delay buffers" \
+        $round $latest [tcl::mathfunc::min {*}$arrivals] $balance_target $padded]
     if {$padded == 0} break
 
     # Delay buffers stacked at their branch crowd the global routes; legal

@@ -126,10 +126,15 @@ set clock_spine_size     7
 set clock_spine_span     1e6
 set clock_relay_size     3
 
-# A branch whose leaves arrive this much (ns) before the latest gets one
-# delay buffer for each pad delay of its lead, for at most this many rounds
-set clock_balance_step   0.20
+# The tree's balance pads each branch up to this much (ns) before the
+# latest unpadded branch, for at most this many rounds. In run 12 the routed
+# branch arrivals came 0.18 ns before the tree's estimate on average, with
+# a spread of 0.08 ns and single branches up to 0.17 ns after it. The ECO's
+# trim pads a branch whose leaves arrive clock_balance_step or more before
+# the latest on the routed parasitics.
+set clock_balance_margin 0.30
 set clock_balance_rounds 2
+set clock_balance_step   0.20
 
 # Delay (ns) of one lightly loaded clkbuf_16 at the slow corner, the step of
 # the tree's clock balance: the first of a chain takes 0.25 to 0.28 ns
