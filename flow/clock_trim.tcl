@@ -221,3 +221,50 @@ foreach gate [$block getInsts] {
         [$gate getName] $worst [llength $far] [llength $sinks] $name]
 }
 puts "clock_trim: $copy_count gate copies added"
+
+# ==============================================================================
+# Ring clock root
+# ==============================================================================
+
+# In shift the ring's flip-flops take clk_main through the ring's clock mux
+# and the ring's own tree, and sign-off judges them against the mean register
+# arrival with a port skew of 1.5 ns. In run 13, whose clk_main tree came
+# 0.3 ns earlier than run 12's, they lagged the mean by 1.58 ns at ss. The
+# mux2_4 took 0.77 ns to drive the 540 um wire to the ring's root, whose
+# input then saw 0.52 ns of slew, and the root, a clkbuf_16, took 0.86 ns to
+# drive its 0.43 pF. An inverter beside the mux now drives that wire, and the
+# root becomes an inverter, which at ss takes about half a clkbuf_16's delay
+# on the same load. Both sit above every ring sink, so the ring's skew stays
+# as it is. This step comes last, so that the trim above reads the routed
+# parasitics of an unchanged trunk.
+set ring_mux  [$block findInst u_clock_reset.u_clock_mux_ring.u_cell]
+set ring_net  [[$ring_mux findITerm X] getNet]
+set ring_root ""
+foreach iterm [$ring_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match clock_ring_root_* [[$iterm getInst] getName]]} {
+        set ring_root [$iterm getInst]
+    }
+}
+if {$ring_root eq ""} {
+    error "clock_trim: no ring root on the net of the ring's clock mux"
+}
+
+# The mux's own net keeps the true clock and now ends at the inverter
+set drive_net [odb::dbNet_create $block clock_ring_drive_net]
+$drive_net setSigType CLOCK
+set drive [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_inverter] clock_ring_drive]
+[$drive findITerm A] connect $ring_net
+[$drive findITerm Y] connect $drive_net
+$drive setLocation {*}[$ring_mux getLocation]
+$drive setPlacementStatus PLACED
+
+set root_name   [$ring_root getName]
+set root_output [[$ring_root findITerm X] getNet]
+lassign [$ring_root getLocation] x y
+odb::dbInst_destroy $ring_root
+set ring_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_inverter] $root_name]
+[$ring_root findITerm A] connect $drive_net
+[$ring_root findITerm Y] connect $root_output
+$ring_root setLocation $x $y
+$ring_root setPlacementStatus PLACED
+puts "clock_trim: an inverter beside the ring's clock mux, and $root_name an inverter"
