@@ -173,14 +173,18 @@ sixth, the same after every reset.
 5.3 Clock tree
 --------------
 
-The clk_main tree is built by script from the west pin on two rows. The north row
-runs through the gap between the gain row and the page B row and serves the
-banks, the correction pipelines, the drain and the free clk_main flip-flops north
-of the gain row. The south row runs halfway between the core's south edge and the
-gain macros and serves the lanes and every other branch south of the gain row.
-The gain macros block all four routing layers, and in run 03 the drops from a
-single north row to the lanes ran round them on met1 and met2, with up to
-2.6 kohm in one drop.
+The clk_main tree is built by script from the west pin on three rows. The middle
+row runs through the gap between the gain row and the page B row and serves the
+correction pipelines, the drain and the free clk_main flip-flops between the gain
+row and the page B row. The north row runs along the middle of the channel between
+the page B and page A rows and serves the bank logic in that channel and every
+branch north of the page B row. The south row runs halfway between the core's
+south edge and the gain macros and serves the lanes and every other branch south
+of the gain row. The macros block all four routing layers. In run 03 the drops
+from a single row to the lanes ran round the gain macros on met1 and met2, with up
+to 2.6 kohm in one drop, and in run 12 the drops from the middle row to the bank
+channel ran 500 um round the page B macros, with up to 0.76 ns of slew at a tap
+input at ss.
 
 The trunk is built of clkinv_16 inverters, which at ss take about half the delay
 of a clkbuf_16 on the same load. One inverter at the pin drives a root for each
@@ -196,8 +200,11 @@ gate's enable and test enable, and the clk_adc and clk_rd definitions name every
 copy of their gates.
 
 The tree's branches are balanced on global routes with each layer's own
-resistance: a branch that arrives early gets one clkbuf_16 delay buffer for each
-0.27 ns of its lead. After routing, the ECO times every branch on the extracted
+resistance. A branch that arrives early gets one clkbuf_16 delay buffer for each
+0.27 ns of its lead over a target 0.30 ns before the latest unpadded branch. The
+target stays below the latest because routed branch arrivals scatter about the
+estimate, and in run 12, whose balance padded every branch up to the latest
+estimate, a branch with three pads came out latest after routing. After routing, the ECO times every branch on the extracted
 routes at ss and pads each branch that arrives more than 0.20 ns before the latest
 one, so that the latest branch is never padded. The same step pads a forwarded-clock
 flip-flop whose lead over the mean register arrival, read with the late derate
