@@ -352,8 +352,32 @@ budget should hold. Its trunk spends 1.56 ns reaching the far spine, 3.2 mm east
 the pin, where each clkinv_16 level drives 0.3 to 0.5 pF. Between builds of the same
 tree the global-route estimate of the latest sink moved by up to 0.25 ns (runs 08 F,
 08 H and the trial route of run 08), and sign-off's extraction read 0.04 ns below the
-estimate in run 07. The cap on clk_main is therefore met only narrowly, if at all,
-by this structure.
+estimate in run 07.
+
+The table below gives the same levels as measured on the routed tree of run 14,
+which has the third clock row of section 5.3, from sign-off's extraction at ss with
+the 5% late derate. Each row follows the latest sink of its set. The latest
+clk_main sink is a free flip-flop in the bank channel, whose last two levels are a
+tap of four leaves and a leaf. The clk_adc and clk_rd taps hold one delay buffer
+of the ECO's trim. For a forwarded pin the spine column holds the delay buffers and
+the inverter beside its flip-flop.
+
+.. table:: Clock latency on the routed tree of run 14
+
+   ==================================  ========  =========  ======  =====  =========  =======  ====  ======
+   Path                                Pin and   Root and   Spine   Tap    Gate copy  Total    Cap   Margin
+                                       port inv  relay                     or leaf
+   ==================================  ========  =========  ======  =====  =========  =======  ====  ======
+   clk_main, latest sink               0.48      1.00       0.49    0.55   0.40       2.92 ns  3.0   0.08
+   clk_adc, latest sink (lane 8)       0.48      0.93       0.39    0.56   0.43       2.80 ns  3.5   0.70
+   clk_rd flip-flops                   0.48      0.91       0.41    0.55   0.43       2.78 ns  3.5   0.72
+   lane_clk pin                        0.48      0.80       0.72    0.69   0.53       3.23 ns  3.5   0.27
+   rd_clk pin                          0.48      0.86       0.56    0.70   0.70       3.31 ns  3.5   0.19
+   ==================================  ========  =========  ======  =====  =========  =======  ====  ======
+
+The clk_main cap is met with 0.08 ns to spare, still short of the 0.2 ns that a
+budget should hold. The bank channel's row removed the drops of up to 950 um from
+the row above the gain row, whose branches were latest in run 12 at 3.254 ns.
 
 11. Verification
 ================
