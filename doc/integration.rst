@@ -14,11 +14,13 @@ block takes one main clock, one asynchronous ring clock and two asynchronous
 resets, and forwards two divided clocks to its neighbours. The ports and their
 budgets are those of the interface specification, section 2.
 
-The figures of this document come from run 12, release 1.1, one uninterrupted
-``make signoff`` from an empty build folder in a fresh clone of commit 2cd10cf,
-whose sign-off verdict was PASS, and from ``make views`` on the same build. The
-README gives the targets against run 12, and the timing summary gives its timing
-by clock and crossing.
+The figures of this document come from run 14, ``make signoff`` in a fresh clone
+of commit 3bb4022 on run 13's routed build, whose sign-off verdict was PASS and
+whose own checks all passed, and from ``make views`` on the same build. Run 13 was
+``make signoff`` of commit d50db4f from an empty build folder, and the two commits
+differ only in the ECO stage. The README gives the targets against run 14, and the
+timing summary gives its timing by clock and crossing. Release 1.1 (run 12) has
+the same pins and scan chains.
 
 2. Pins
 =======
@@ -28,10 +30,10 @@ pins on met2 and vertical edges on met3, so that a pin is reached on the layer o
 its track. Every pin is a single shape at the outline. A met2 pin is 0.14 um wide
 and 0.48 to 0.49 um deep, and a met3 pin is 0.30 um wide and 0.80 um deep.
 
-The table below gives the pins of run 12's abstract by edge, with the span of
+The table below gives the pins of run 14's abstract by edge, with the span of
 their centres along the edge, measured from the south-west corner of the outline.
 
-.. table:: Pins by edge and layer (run 12)
+.. table:: Pins by edge and layer (run 14)
 
    ======  ======  =====  ======================================  ======================
    Edge    Layer   Pins   Ports                                   Span of centres (um)
@@ -67,7 +69,7 @@ openings between the met5 straps, which ``make views`` does not write at present
 --------------
 
 The clock root is the clk_main pin. The block builds its own tree from that pin
-on two rows, and derives clk_adc (20 MHz) and clk_rd (40 MHz) in clock gates on
+on three rows, and derives clk_adc (20 MHz) and clk_rd (40 MHz) in clock gates on
 that tree, so no divided clock enters the block. The forwarded clocks lane_clk and
 rd_clk leave from flip-flops beside their pins, each clocked from clk_main by a
 feed of its own. clk_cfg has a tree of its own from its north pin.
@@ -82,33 +84,31 @@ The chip's clock tree must therefore deliver clk_main to this block's pin with t
 same latency as to its neighbours' pins, and the neighbours must allow for this
 block's own insertion delay where they time against the forwarded clocks.
 
-The table below gives run 12's latency from the clk_main pin, from
+The table below gives run 14's latency from the clk_main pin, from
 scripts/clock_report.tcl on sign-off's SPEF in the functional mode. The range is
 the early arrival of the earliest sink to the late arrival of the latest, and the
 mean is the mean late arrival of the clk_main flops, from which the port budgets
 count.
 
-.. table:: Insertion delay from the clk_main pin (run 12)
+.. table:: Insertion delay from the clk_main pin (run 14)
 
    ==========================  =========================  =========================  =======
    Sinks                       ss range (ns)              ff range (ns)              Cap
    ==========================  =========================  =========================  =======
-   clk_main, all sinks         1.720 to 3.254             0.688 to 1.254             3.0
-   clk_main flops, mean        3.014                      1.178                      none
-   clk_adc flops               2.555 to 3.146             0.991 to 1.215             3.5
-   clk_rd flops                2.681 to 3.050             1.027 to 1.189             3.5
-   lane_clk pin                2.824 to 3.126             1.045 to 1.157             3.5
-   rd_clk pin                  3.100 to 3.438             1.181 to 1.310             3.5
-   clk_cfg flops (own pin)     3.737 to 4.613             1.338 to 1.667             none
+   clk_main, all sinks         1.727 to 2.919             0.724 to 1.160             3.0
+   clk_main flops, mean        2.668                      1.047                      none
+   clk_adc flops               2.186 to 2.797             0.850 to 1.096             3.5
+   clk_rd flops                2.417 to 2.780             0.939 to 1.081             3.5
+   lane_clk pin                2.914 to 3.226             1.081 to 1.197             3.5
+   rd_clk pin                  2.989 to 3.313             1.156 to 1.281             3.5
+   clk_cfg flops (own pin)     3.049 to 3.970             1.121 to 1.479             none
    ==========================  =========================  =========================  =======
 
-At ss run 12 misses the 3.0 ns cap on clk_main by 0.254 ns, at a bank register
-of group 0, and meets every 3.5 ns cap. It meets every cap at ff. Until the
-clk_main cap is met the chip's balance must take this block's clk_main latency at
-ss as 3.01 ns mean and 3.25 ns latest, rather than the budget.
+Run 14 meets every cap at both corners. At ss the clk_main cap keeps 0.08 ns, at
+a free flip-flop in the bank channel, and the rd_clk pin keeps 0.19 ns.
 
-The forwarded clocks leave the block at 3.13 ns (lane_clk) and 3.44 ns (rd_clk)
-after the clk_main edge at ss, 0.11 ns and 0.42 ns after the mean arrival at the
+The forwarded clocks leave the block at 3.23 ns (lane_clk) and 3.31 ns (rd_clk)
+after the clk_main edge at ss, 0.56 ns and 0.65 ns after the mean arrival at the
 clk_main flops. The lane and readout port budgets of the interface specification
 count from the mean clock arrival at the registers of each port, so the front end
 and the serializer time their ports on lane_clk and rd_clk as they arrive at
@@ -134,7 +134,7 @@ their minimum lengths, which are the interface specification's (section 9).
 At power-up both resets are asserted while both clocks run, for at least the
 lengths above after the clocks are stable, and they may be released in either
 order. The divided clocks and the forwarded clocks stay low during the main reset
-and restart in the same phase after every release. In run 12's divider-phase
+and restart in the same phase after every release. In run 14's divider-phase
 simulation on the final netlist they restarted 5 clk_main cycles after each
 release of rst_main_n, after resets of 32 to 101 cycles and after scan. The first
 ring packet may start 4 clk_cfg cycles after rst_cfg_n is released, and the first
@@ -151,12 +151,12 @@ because every chain shifts on the one clock. scan_out is 0 whenever scan_en is 0
 clk_cfg is not used in test mode, and both resets are held inactive by the tester.
 In operation test_mode and scan_en are 0.
 
-The table below gives run 12's chains, traced from the final netlist by the
+The table below gives run 14's chains, traced from the final netlist by the
 scan-flush simulation, which shifted all 7,992 flip-flops intact in 1,076 cycles.
 A chain marked ring holds the ring's flip-flops, which shift on clk_main in test
 mode.
 
-.. table:: Scan chains (run 12)
+.. table:: Scan chains (run 14)
 
    =====  ======  =====  =====  ======  =====  =====  ======  =====
    Chain  Domain  Flops  Chain  Domain  Flops  Chain  Domain  Flops
@@ -182,13 +182,13 @@ and, through met4 straps between the macros, the cells' met1 rails. The drop
 figures below assume that the chip grid feeds every strap on met5.
 
 The specification limits the static drop to 3% per rail and assumes 6 mW for
-each SRAM macro. Run 12's sign-off analysis fed each rail over all 80 of its met5
+each SRAM macro. Run 14's sign-off analysis fed each rail over all 80 of its met5
 strap pins as ideal supplies and took each macro's power from its typical Liberty
 view at the workload, 10.4 mW, which is above the 6 mW assumed. It found a drop
-of 0.051% (0.914 mV) on VGND and 0.050% (0.902 mV) on VPWR, both at a histogram
-macro of the east column. The block's power at the workload was 148.0 mW at tt,
-of which the macros take 104.4 mW. Both figures are estimates, because they rest
-on the SRAM's typical view. The 3% is shared between the block and the chip grid,
+of 0.051% (0.914 mV) on VGND, at a histogram macro of the east column, and of
+0.055% (0.985 mV) on VPWR, at a clock root beside the clk_main pin. The block's
+power at the workload was 141.7 mW at tt, of which the macros take 104.4 mW.
+Both figures are estimates, because they rest on the SRAM's typical view. The 3% is shared between the block and the chip grid,
 whose own drop to the met5 straps adds to the block's figure.
 
 7. SRAM model caveat

@@ -14,79 +14,79 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 12, release 1.1: the eight histogram
-pages in four quadrant columns at the north, the two gain macros in the gain row,
-and the lanes, serializers and correction pipelines in the south band.
+The picture shows the routed layout of run 14: the eight histogram pages in four
+quadrant columns at the north, the two gain macros in the gain row, and the lanes,
+serializers and correction pipelines in the south band.
 
 ## State
 
-Release 1.1 is commit 2cd10cf, built by run 12: `SIGNOFF_RECORD=1 make signoff`
-in a fresh clone of that commit, from an empty build folder, with twelve threads,
-run once to the end without a stop, then `make views`, `make timing_summary` and
-`signoff run signoff/tcspc_backend.toml --release` on the same build. The sign-off
-command ended with `SIGNOFF PASS` on all 29 of its checks, and with `--release`
-it ended with `SIGNOFF PASS` on 30, the record check among them. The README's
-figures, the timing summary and the integration notes come from run 12.
-runs/12_release_1_1.rst records the run.
+The current layout is run 14, from the flow of commit 3bb4022. Run 13 was
+`SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit d50db4f, from an empty
+build folder, with twelve threads. Run 14 was the same command in a fresh clone of
+3bb4022, on a copy of run 13's build without its ECO and later results, since the
+two commits differ only in an input of the ECO stage, so make redid the ECO, GDS,
+the sign-off command and the own checks. Run 14's sign-off command ended with
+`SIGNOFF PASS` on all 29 of its checks, and the own checks of `make signoff` ended
+with `signoff checks: 8 passed, 0 failed`, so every target of the specification
+that the project checks is met on run 14. The README's figures, the timing summary
+and the integration notes come from run 14. runs/13_clock_rows.rst and
+runs/14_ring_clock_root.rst record the two runs.
 
-The sign-off command signs the block off. The project's own clock report holds
-one target of the specification that the sign-off command does not check, and
-that target is missed: the clk_main insertion delay is 3.254 ns at ss against
-the cap of 3.0 ns, after three tree structures. It stands in signoff/pending as
-clock_insertion. The own checks of `make signoff` end with `signoff checks: 5
-passed, 3 failed` on it alone, so `make signoff` exits with an error.
+Run 14 is not a build from an empty folder, and no release has been cut from it.
+The flow repeats exactly at a fixed thread count (runs 10 to 12), so a fresh build
+of 3bb4022 is expected to reach run 14's layout, but that build has not been run.
 
-Run 12's final netlist and DEF equal those of run 11, which had taken run 10's
-routed build through the ECO of commit 05e7ec3. The commits after 2cd10cf change
-the own simulations' shared test device and the documents only.
-
-Release 1.0 is commit d777df3, built by run 09 in the same way. Its sign-off
-command ended with `SIGNOFF FAIL` on slack, clocks and electrical, and so did
-`signoff run --release` on its build, which passed the other 27 checks. Runs 10
-and 11 fixed all three at their causes.
+Release 1.1 is commit 2cd10cf, built by run 12 from an empty build folder, with
+`SIGNOFF PASS` from the sign-off command, also with `--release`. It misses the
+clk_main insertion cap (3.254 ns at ss against 3.0), so its own checks end with
+`signoff checks: 5 passed, 3 failed`. Release 1.0 is commit d777df3 (run 09),
+whose sign-off command failed on slack, clocks and electrical.
 
 ## Targets and results
 
-The table below holds the specification's targets against run 12 (release 1.1),
-with release 1.0 (run 09) beside it. The sign-off figures come from the sign-off
-command, the clock figures from scripts/clock_report.tcl in the same run on the
-sign-off parasitics. Figures that rest on the SRAM's typical-only Liberty view are
-estimates. The result column judges run 12.
+The table below holds the specification's targets against release 1.1 (run 12)
+and run 14. The sign-off figures come from the sign-off command, the clock figures
+from scripts/clock_report.tcl in the same run on the sign-off parasitics. Figures
+that rest on the SRAM's typical-only Liberty view are estimates. The result column
+judges run 14.
 
-| Target | Specification | Run 09 (release 1.0) | Run 12 (release 1.1) | Result |
+| Target | Specification | Run 12 (release 1.1) | Run 14 | Result |
 |---|---|---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.501 ns func, +6.718 ns shift | +2.521 ns func, +6.691 ns shift | met |
-| hold at ss, tt and ff, both modes | slack >= 0 | -0.029 ns at ff | +0.014 ns at ff in func, +0.051 ns in shift | met |
-| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.841 ns in shift | 1.373 ns in shift, 0.221 ns for clk_main in func | met |
-| slew and load | 1.0 ns and the cells' and SRAM's load limits | 1.003 ns at one clock pin | 0.827 ns, SRAM outputs within 22.9 fF of 27.56 | met |
-| clock-pin slew at typical | <= 150 ps | 146.7 ps | 133.0 ps | met |
-| insertion delay, clk_main sinks | <= 3.0 ns | 3.259 ns at ss | 3.254 ns at ss | open |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 3.115, clk_rd 3.112, lane_clk 2.652, rd_clk 3.215 ns | clk_adc 3.146, clk_rd 3.050, lane_clk 3.126, rd_clk 3.438 ns | met |
-| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.477, clk_adc 0.348 ns | clk_main 0.542, clk_adc 0.322, clk_rd 0.087 ns | met |
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.521 ns func, +6.691 ns shift | +2.617 ns func, +6.699 ns shift | met |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.014 ns at ff in func, +0.051 ns in shift | +0.032 ns at ff in func, +0.043 ns in shift | met |
+| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.373 ns in shift, 0.221 ns for clk_main in func | 1.176 ns in shift, 0.197 ns for clk_main in func | met |
+| slew and load | 1.0 ns and the cells' and SRAM's load limits | 0.827 ns, SRAM outputs within 22.9 fF of 27.56 | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | met |
+| clock-pin slew at typical | <= 150 ps | 133.0 ps | 133.8 ps | met |
+| insertion delay, clk_main sinks | <= 3.0 ns | 3.254 ns at ss | 2.919 ns at ss | met |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 3.146, clk_rd 3.050, lane_clk 3.126, rd_clk 3.438 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.313 ns | met |
+| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.542, clk_adc 0.322, clk_rd 0.087 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.597 ns, crossings 0.294 ns | met |
 | throughput | 4 events per cycle | 4.0 | 4.0 | met |
-| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 55,601 placed | 46,634 synthesized, 55,848 placed | met |
-| outline | 1.5:1, long side south, 46% | die 7,213,268 um2 | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | met |
+| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 55,848 placed | 46,634 synthesized, 55,440 placed | met |
+| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | met |
 | signal layers | met1 to met4 | no signal wire on met5 | no signal wire on met5 | met |
-| static drop per rail | <= 3% | 0.05% | 0.05% (estimate, fed over every met5 strap) | met |
-| power at the workload | none | 148.3 mW | 148.0 mW (estimate, typical-only SRAM view) | |
+| static drop per rail | <= 3% | 0.05% | 0.055% (estimate, fed over every met5 strap) | met |
+| power at the workload | none | 148.0 mW | 141.7 mW (estimate, typical-only SRAM view) | |
 | DRC, LVS and antennas | clean | clean | 0 markers, LVS matched, no antenna net | met |
 
 ## Status
 
-Run 12's sign-off command passed all 29 of its checks, among them bench,
+Run 14's sign-off command passed all 29 of its checks, among them bench,
 gate-level simulation, coverage (98.4% of lines, 98.2% of branches), mutants (27
 of 30, 19 of 20), equivalence, crossings, slack, clocks, electrical, routing,
-antenna, DRC, LVS, power and static drop. The project's own checks passed at ff
-in both modes, and the divider-phase, four-state and scan-flush simulations and
-the floorplan check passed. The slow-corner clock reports failed on the clk_main
-insertion delay alone. `make views` built every view and passed its checks.
-doc/timing.rst gives the slack of every clock and crossing of run 12.
+antenna, DRC, LVS, power and static drop. The project's own checks passed: the
+clock reports in both modes at both corners, the arrival summary, the
+divider-phase, four-state and scan-flush simulations on the final netlist and the
+floorplan check. `make views` built every view on run 14 and passed its checks.
+doc/timing.rst gives the slack of every clock and crossing of run 14.
 
-Run 10 added two delay buffers ahead of the lane_clk flip-flop, put the free
-clock taps among their leaves and made the ECO end a round that mends nothing.
-Run 11's ECO pads a forwarded-clock flip-flop by its routed lead, splits gate
-copies whose sinks pass 0.225 ns of slew at ss, and buffers SRAM outputs from
-0.9 of their load limit. Run 12 repeated both from an empty build folder.
+Run 13 added a third clock row along the channel between the page B and page A
+rows, where the bank logic lies, and made the tree's balance stop 0.30 ns before
+the latest unpadded branch, so that only the ECO's trim on the routed tree
+balances the last step. The clk_main insertion delay fell from 3.254 ns to
+2.919 ns. With the clk_main tree earlier, the ring's flip-flops, which shift on
+clk_main through the ring's own tree, came to lag the mean register arrival by
+1.58 ns in shift. Run 14's ECO turns the ring's clock root into an inverter behind
+an inverter beside the ring's clock mux, which took that lag to 1.18 ns.
 
 The RTL is frozen at commit 20af8dc. Synthesis at rate-counter width 12 gives
 366,967 um2 of cells, 417,311 um2 after scan replacement, and 2,845,385 um2 of
@@ -94,18 +94,18 @@ macros. At 46% utilization and 1.5:1 that gives a core of 3,261.86 x 2,176.00 um
 
 The open items follow in order of work.
 
-1. The clk_main insertion delay, 0.254 ns over its cap at a bank register of
-   group 0. The trunk takes about 1.6 ns to the far east spine at ss, and three
-   structures were tried. It stands in signoff/pending.
-2. The narrow margins of run 12. Hold at ff is +0.014 ns on a lane input, the
-   rd_clk pin stands at 3.438 ns against 3.5, and clk_main skew is 0.542 ns
-   against 0.6.
+1. A fresh `make signoff` of the current commit from an empty build folder, to
+   confirm run 14 and cut release 1.2 with `make views`, `make timing_summary` and
+   `signoff run --release` on its build.
+2. The narrow margins of run 14. The clk_cfg skew is 0.597 ns against 0.6 (0.480
+   in run 12, cause not traced), the clk_main insertion delay keeps 0.08 ns under
+   its cap and the rd_clk pin 0.19 ns, and hold at ff is +0.032 ns in func and
+   +0.043 ns in shift.
 3. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views.
-4. The ECO's rule that ends a round which mends nothing has not been exercised in
-   a run. The ECO repairs hold at ss in the functional mode only, and reports hold
-   at ff. The antenna repair loop is written twice, in flow/route.tcl and
+4. The ECO repairs hold at ss in the functional mode only, and reports hold at ff.
+   The antenna repair loop is written twice, in flow/route.tcl and
    flow/eco_route.tcl.
 
 ## Tools
