@@ -141,11 +141,14 @@ The table below compares runs 12, 13 and 14 on the items that the clock work mov
 
 Run 14 is not a build from an empty folder. A fresh ``make signoff`` of commit
 3bb4022 or later was not run, and the release 1.2 that it would make was not cut.
-``signoff run signoff/tcspc_backend.toml --release -j 3`` was started on run 14's build at 05:19, after the own checks, and had not ended when this record was written.
+``signoff run signoff/tcspc_backend.toml --release -j 3`` was started on run
+14's build at 05:19, after the sign-off step, and had not ended when this record
+was written.
 
-The clk_cfg skew stands at 0.597 ns against 0.6, and it rose from 0.480 ns in run
-12 with the bank channel's row, which run 14's change above the ring's sinks could
-not move. Its cause was not traced. The clk_main cap keeps 0.08 ns and the rd_clk
+The clk_cfg skew stands at 0.597 ns against 0.6. It rose from 0.480 ns in run 12
+to 0.594 ns in run 13, whose only flow change was the clk_main tree of commit
+d50db4f, and run 14's change above the ring's sinks did not lower it. Its cause
+was not traced. The clk_main cap keeps 0.08 ns and the rd_clk
 pin 0.19 ns, short of the 0.2 ns that a budget should hold. Hold at ff is
 +0.032 ns in func and +0.043 ns in shift, and the ECO still repairs hold at ss in
 func only.
