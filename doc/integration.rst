@@ -14,13 +14,13 @@ block takes one main clock, one asynchronous ring clock and two asynchronous
 resets, and forwards two divided clocks to its neighbours. The ports and their
 budgets are those of the interface specification, section 2.
 
-The figures of this document come from run 14, ``make signoff`` in a fresh clone
-of commit 3bb4022 on run 13's routed build, whose sign-off verdict was PASS and
-whose own checks all passed, and from ``make views`` on the same build. Run 13 was
-``make signoff`` of commit d50db4f from an empty build folder, and the two commits
-differ only in the ECO stage. The README gives the targets against run 14, and the
-timing summary gives its timing by clock and crossing. Release 1.1 (run 12) has
-the same pins and scan chains.
+The figures of this document come from run 15, ``make signoff`` in a fresh clone
+of commit ff99d2d from an empty build folder, whose sign-off verdict was PASS and
+whose own checks all passed, and from ``make views`` on the same build. Run 15 is
+release 1.2. Its final netlist and DEF equal those of run 14, the run of commit
+3bb4022 on run 13's routed build, byte for byte. The README gives the targets
+against run 15, and the timing summary gives its timing by clock and crossing.
+Release 1.1 (run 12) has the same pins and scan chains.
 
 2. Pins
 =======
@@ -30,10 +30,10 @@ pins on met2 and vertical edges on met3, so that a pin is reached on the layer o
 its track. Every pin is a single shape at the outline. A met2 pin is 0.14 um wide
 and 0.48 to 0.49 um deep, and a met3 pin is 0.30 um wide and 0.80 um deep.
 
-The table below gives the pins of run 14's abstract by edge, with the span of
+The table below gives the pins of run 15's abstract by edge, with the span of
 their centres along the edge, measured from the south-west corner of the outline.
 
-.. table:: Pins by edge and layer (run 14)
+.. table:: Pins by edge and layer (run 15)
 
    ======  ======  =====  ======================================  ======================
    Edge    Layer   Pins   Ports                                   Span of centres (um)
@@ -84,13 +84,13 @@ The chip's clock tree must therefore deliver clk_main to this block's pin with t
 same latency as to its neighbours' pins, and the neighbours must allow for this
 block's own insertion delay where they time against the forwarded clocks.
 
-The table below gives run 14's latency from the clk_main pin, from
+The table below gives run 15's latency from the clk_main pin, from
 scripts/clock_report.tcl on sign-off's SPEF in the functional mode. The range is
 the early arrival of the earliest sink to the late arrival of the latest, and the
 mean is the mean late arrival of the clk_main flops, from which the port budgets
 count.
 
-.. table:: Insertion delay from the clk_main pin (run 14)
+.. table:: Insertion delay from the clk_main pin (run 15)
 
    ==========================  =========================  =========================  =======
    Sinks                       ss range (ns)              ff range (ns)              Cap
@@ -104,7 +104,7 @@ count.
    clk_cfg flops (own pin)     3.049 to 3.970             1.121 to 1.479             none
    ==========================  =========================  =========================  =======
 
-Run 14 meets every cap at both corners. At ss the clk_main cap keeps 0.08 ns, at
+Run 15 meets every cap at both corners. At ss the clk_main cap keeps 0.08 ns, at
 a free flip-flop in the bank channel, and the rd_clk pin keeps 0.19 ns.
 
 The forwarded clocks leave the block at 3.23 ns (lane_clk) and 3.31 ns (rd_clk)
@@ -134,7 +134,7 @@ their minimum lengths, which are the interface specification's (section 9).
 At power-up both resets are asserted while both clocks run, for at least the
 lengths above after the clocks are stable, and they may be released in either
 order. The divided clocks and the forwarded clocks stay low during the main reset
-and restart in the same phase after every release. In run 14's divider-phase
+and restart in the same phase after every release. In run 15's divider-phase
 simulation on the final netlist they restarted 5 clk_main cycles after each
 release of rst_main_n, after resets of 32 to 101 cycles and after scan. The first
 ring packet may start 4 clk_cfg cycles after rst_cfg_n is released, and the first
@@ -151,12 +151,12 @@ because every chain shifts on the one clock. scan_out is 0 whenever scan_en is 0
 clk_cfg is not used in test mode, and both resets are held inactive by the tester.
 In operation test_mode and scan_en are 0.
 
-The table below gives run 14's chains, traced from the final netlist by the
+The table below gives run 15's chains, traced from the final netlist by the
 scan-flush simulation, which shifted all 7,992 flip-flops intact in 1,076 cycles.
 A chain marked ring holds the ring's flip-flops, which shift on clk_main in test
 mode.
 
-.. table:: Scan chains (run 14)
+.. table:: Scan chains (run 15)
 
    =====  ======  =====  =====  ======  =====  =====  ======  =====
    Chain  Domain  Flops  Chain  Domain  Flops  Chain  Domain  Flops
@@ -182,7 +182,7 @@ and, through met4 straps between the macros, the cells' met1 rails. The drop
 figures below assume that the chip grid feeds every strap on met5.
 
 The specification limits the static drop to 3% per rail and assumes 6 mW for
-each SRAM macro. Run 14's sign-off analysis fed each rail over all 80 of its met5
+each SRAM macro. Run 15's sign-off analysis fed each rail over all 80 of its met5
 strap pins as ideal supplies and took each macro's power from its typical Liberty
 view at the workload, 10.4 mW, which is above the 6 mW assumed. It found a drop
 of 0.051% (0.914 mV) on VGND, at a histogram macro of the east column, and of
