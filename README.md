@@ -14,43 +14,43 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 14: the eight histogram pages in four
-quadrant columns at the north, the two gain macros in the gain row, and the lanes,
-serializers and correction pipelines in the south band.
+The picture shows the routed layout of run 15 (release 1.2): the eight histogram
+pages in four quadrant columns at the north, the two gain macros in the gain row,
+and the lanes, serializers and correction pipelines in the south band.
 
 ## State
 
-The current layout is run 14, from the flow of commit 3bb4022. Run 13 was
-`SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit d50db4f, from an empty
-build folder, with twelve threads. Run 14 was the same command in a fresh clone of
-3bb4022, on a copy of run 13's build without its ECO and later results, since the
-two commits differ only in an input of the ECO stage, so make redid the ECO, GDS,
-the sign-off command and the own checks. Run 14's sign-off command ended with
-`SIGNOFF PASS` on all 29 of its checks, and the own checks of `make signoff` ended
-with `signoff checks: 8 passed, 0 failed`, so every target of the specification
-that the project checks is met on run 14. The README's figures, the timing summary
-and the integration notes come from run 14. runs/13_clock_rows.rst and
-runs/14_ring_clock_root.rst record the two runs.
+Release 1.2 is commit ff99d2d, built by run 15: `SIGNOFF_RECORD=1 make signoff`
+in a fresh clone of that commit, from an empty build folder, with twelve threads.
+Its sign-off command ended with `SIGNOFF PASS` on all 29 of its checks, and the
+own checks of `make signoff` ended with `signoff checks: 8 passed, 0 failed`, so
+every target of the specification that the project checks is met on release 1.2.
+`signoff run signoff/tcspc_backend.toml --release` on the same build ended with
+`SIGNOFF PASS tcspc_backend: 30 passed`, its record check among them, and
+`make views` built every view on the same build and passed its checks. The
+README's figures, the timing summary and the integration notes come from run 15,
+and runs/15_release_1_2.rst records it.
 
-Run 14 is not a build from an empty folder, and no release has been cut from it.
-The flow repeats exactly at a fixed thread count (runs 10 to 12), so a fresh build
-of 3bb4022 is expected to reach run 14's layout, but that build has not been run.
+Run 15 repeats runs 13 and 14 exactly. Its routed database equals run 13's, and
+its final netlist and DEF equal run 14's, byte for byte. Runs 13 and 14 hold the
+causes and fixes behind this layout (runs/13_clock_rows.rst and
+runs/14_ring_clock_root.rst).
 
-Release 1.1 is commit 2cd10cf, built by run 12 from an empty build folder, with
-`SIGNOFF PASS` from the sign-off command, also with `--release`. It misses the
-clk_main insertion cap (3.254 ns at ss against 3.0), so its own checks end with
-`signoff checks: 5 passed, 3 failed`. Release 1.0 is commit d777df3 (run 09),
-whose sign-off command failed on slack, clocks and electrical.
+Release 1.1 is commit 2cd10cf (run 12), with `SIGNOFF PASS` from the sign-off
+command, also with `--release`. It misses the clk_main insertion cap (3.254 ns at
+ss against 3.0), so its own checks end with `signoff checks: 5 passed, 3 failed`.
+Release 1.0 is commit d777df3 (run 09), whose sign-off command failed on slack,
+clocks and electrical.
 
 ## Targets and results
 
 The table below holds the specification's targets against release 1.1 (run 12)
-and run 14. The sign-off figures come from the sign-off command, the clock figures
-from scripts/clock_report.tcl in the same run on the sign-off parasitics. Figures
-that rest on the SRAM's typical-only Liberty view are estimates. The result column
-judges run 14.
+and release 1.2 (run 15). The sign-off figures come from the sign-off command,
+the clock figures from scripts/clock_report.tcl in the same run on the sign-off
+parasitics. Figures that rest on the SRAM's typical-only Liberty view are
+estimates. The result column judges run 15.
 
-| Target | Specification | Run 12 (release 1.1) | Run 14 | Result |
+| Target | Specification | Run 12 (release 1.1) | Run 15 (release 1.2) | Result |
 |---|---|---|---|---|
 | setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.521 ns func, +6.691 ns shift | +2.617 ns func, +6.699 ns shift | met |
 | hold at ss, tt and ff, both modes | slack >= 0 | +0.014 ns at ff in func, +0.051 ns in shift | +0.032 ns at ff in func, +0.043 ns in shift | met |
@@ -70,14 +70,14 @@ judges run 14.
 
 ## Status
 
-Run 14's sign-off command passed all 29 of its checks, among them bench,
+Run 15's sign-off command passed all 29 of its checks, among them bench,
 gate-level simulation, coverage (98.4% of lines, 98.2% of branches), mutants (27
 of 30, 19 of 20), equivalence, crossings, slack, clocks, electrical, routing,
 antenna, DRC, LVS, power and static drop. The project's own checks passed: the
 clock reports in both modes at both corners, the arrival summary, the
 divider-phase, four-state and scan-flush simulations on the final netlist and the
-floorplan check. `make views` built every view on run 14 and passed its checks.
-doc/timing.rst gives the slack of every clock and crossing of run 14.
+floorplan check. `make views` built every view on run 15 and passed its checks.
+doc/timing.rst gives the slack of every clock and crossing of run 15.
 
 Run 13 added a third clock row along the channel between the page B and page A
 rows, where the bank logic lies, and made the tree's balance stop 0.30 ns before
@@ -94,17 +94,18 @@ macros. At 46% utilization and 1.5:1 that gives a core of 3,261.86 x 2,176.00 um
 
 The open items follow in order of work.
 
-1. A fresh `make signoff` of the current commit from an empty build folder, to
-   confirm run 14 and cut release 1.2 with `make views`, `make timing_summary` and
-   `signoff run --release` on its build.
-2. The narrow margins of run 14. The clk_cfg skew is 0.597 ns against 0.6 (0.480
-   in run 12, cause not traced), the clk_main insertion delay keeps 0.08 ns under
-   its cap and the rd_clk pin 0.19 ns, and hold at ff is +0.032 ns in func and
-   +0.043 ns in shift.
-3. The timing views relate the lane and readout ports to clk_main, since the model
+1. The narrow margins of release 1.2. The clk_cfg skew is 0.597 ns against 0.6.
+   Its cause is traced in run 15's record: the ring's tree has no balance step,
+   its latest flip-flops hang on a group whose taps lie up to 1,000 um apart at
+   the east end of the south band, and its earliest on one-flip-flop leaves beside
+   the ring's north pins. The fix it points to, a balance of the ring's branches
+   in the ECO's clock trim on the routed parasitics, is not built. The clk_main
+   insertion delay keeps 0.08 ns under its cap and the rd_clk pin 0.19 ns, and
+   hold at ff is +0.032 ns in func and +0.043 ns in shift.
+2. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views.
-4. The ECO repairs hold at ss in the functional mode only, and reports hold at ff.
+3. The ECO repairs hold at ss in the functional mode only, and reports hold at ff.
    The antenna repair loop is written twice, in flow/route.tcl and
    flow/eco_route.tcl.
 
