@@ -226,7 +226,8 @@ filled starts 32 clk_main cycles after the swap. A drain is in progress from the
 swap until its last word has been transferred. A sync event while a drain is in
 progress is skipped: the pages do not swap, events keep their page, and the skip
 is counted. A sync event while acquisition is not active only restarts the coarse
-count. Every sync event restarts the coarse count.
+count. Every sync event restarts the coarse count. The ring's host sees whether a
+drain is in progress in STATUS bit 3, DRAIN_BUSY (section 8.2).
 
 The 32 cycles cover the events of the old frame still in the pipeline, so a drain
 holds every event whose cycle came before the swap and no event whose cycle came
@@ -357,13 +358,26 @@ These registers answer at once. Their reset values are set by the ring reset.
    0x0004   WINDOW_START_HIGH   RW    0x0000    bits 3:0: bits 19:16 of the window start
    0x0005   BIN_SHIFT           RW    0x000B    bits 3:0: right shift from time to bin
    0x0006   STATUS              R     (live)    bit 0 main in reset, bit 1 clear sweep busy,
-                                                bit 2 acquisition active
+                                                bit 2 acquisition active, bit 3 DRAIN_BUSY
    0x0007   DISCARDED           R     0x0000    packets discarded, saturating at 0xFFFF
    =======  ==================  ====  ========  ==============================================
 
 Bits not named read 0 and ignore writes. A write to any of CONTROL to BIN_SHIFT
-reaches the main domain within eight clk_main cycles of the write's reply. STATUS
-shows main-domain state through synchronizers, two to three clk_cfg cycles late.
+reaches the main domain within eight clk_main cycles of the write's reply.
+
+A read of a global register takes the register's value at the clk_cfg edge after
+the one that samples the request's data word, which is one cycle before the reply's
+command word appears on cfg_out_data. STATUS shows main-domain state through
+two-stage synchronizers, two to three clk_cfg cycles late: each bit taken at an edge
+is the main-domain state at some instant between three and two clk_cfg cycles
+before that edge.
+
+Bit 3, DRAIN_BUSY, is 1 while a drain is in progress (section 6.1). In the main
+domain this state begins at edge s+1 of an accepted sync event at edge s, the edge
+at which the pages swap (section 5.1), and ends at the clk_main edge after the one
+at which the drain's last word is transferred. It is 0 from the assertion of
+rst_main_n until the end of the main reset, so DRAIN_BUSY reads 0 with the same
+latency once the main domain is in reset. Bits 15:4 read 0.
 
 8.3 Main-domain registers
 -------------------------
