@@ -223,11 +223,12 @@ most 16 clk_main cycles after the lane_clk edge at which it was sampled.
 A sync event is accepted when acquisition is active and no drain is in progress.
 An accepted sync event swaps the pages, and the drain of the page that was being
 filled starts 32 clk_main cycles after the swap. A drain is in progress from the
-swap until its last word has been transferred. A sync event while a drain is in
-progress is skipped: the pages do not swap, events keep their page, and the skip
-is counted. A sync event while acquisition is not active only restarts the coarse
-count. Every sync event restarts the coarse count. The ring's host sees whether a
-drain is in progress in STATUS bit 3, DRAIN_BUSY (section 8.2).
+swap until the clk_main edge after the one at which its last word is transferred.
+A sync event while a drain is in progress is skipped: the pages do not swap,
+events keep their page, and the skip is counted. A sync event while acquisition is
+not active only restarts the coarse count. Every sync event restarts the coarse
+count. The ring's host sees whether a drain is in progress in STATUS bit 3,
+DRAIN_BUSY (section 8.2).
 
 The 32 cycles cover the events of the old frame still in the pipeline, so a drain
 holds every event whose cycle came before the swap and no event whose cycle came
@@ -368,9 +369,10 @@ reaches the main domain within eight clk_main cycles of the write's reply.
 A read of a global register takes the register's value at the clk_cfg edge after
 the one that samples the request's data word, which is one cycle before the reply's
 command word appears on cfg_out_data. STATUS shows main-domain state through
-two-stage synchronizers, two to three clk_cfg cycles late: each bit taken at an edge
-is the main-domain state at some instant between three and two clk_cfg cycles
-before that edge.
+two-stage synchronizers, so that a change reaches it two to three clk_cfg cycles
+late. Each bit taken at an edge is the main-domain state at the clk_cfg edge two
+cycles earlier. Where that state changed within the clk_main cycle before that
+earlier edge, the bit may show either value.
 
 Bit 3, DRAIN_BUSY, is 1 while a drain is in progress (section 6.1). In the main
 domain this state begins at edge s+1 of an accepted sync event at edge s, the edge
