@@ -63,7 +63,8 @@
       "+test=ring +seed=8",
       "+test=main_reset +seed=9",
       "+test=ring_reset +seed=10",
-      "+test=both_resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=both_resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=drain_status +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

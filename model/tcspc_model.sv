@@ -207,6 +207,10 @@ package tcspc_model_pkg;
     longint  skipped_decided       [$];
     int      header_seen;
 
+    // Drain state over time, each change at an instant in clk_main cycles
+    real     drain_state_time  [$];
+    bit      drain_state_value [$];
+
     // Rate counters and snapshots
     longint  rate_low       [CHANNELS];
     longint  rate_high      [CHANNELS];
@@ -223,9 +227,13 @@ package tcspc_model_pkg;
     string   usage_fault;
 
     int      cfg_cycles;
+    real     cfg_period;
 
-    function new(int main_cycles_per_cfg);
+    // Edge c of clk_main is instant c, and cfg_period_cycles is the clk_cfg
+    // period on that scale
+    function new(int main_cycles_per_cfg, real cfg_period_cycles);
       cfg_cycles   = main_cycles_per_cfg;
+      cfg_period   = cfg_period_cycles;
       acquire_copy = new(0);
       sweep_done   = new(0);
       period_copy  = new(PERIOD_DEFAULT + 1);
@@ -269,6 +277,8 @@ package tcspc_model_pkg;
       page_now         = 0;
       usage_fault      = "";
       saved_register_max = 0;
+      drain_state_time.push_back(-1.0e18);
+      drain_state_value.push_back(1'b0);
       clear_main_state(0);
     endfunction
 
@@ -315,9 +325,11 @@ package tcspc_model_pkg;
     // Main reset
     // -------------------------------------------------------------------------
 
-    function void main_reset_assert(longint cycle);
+    // instant is the assertion of rst_main_n, in the cycle that starts at edge cycle
+    function void main_reset_assert(longint cycle, real instant);
       reset_assert.push_back(cycle);
       reset_release.push_back(NEVER);
+      drain_state_change(instant, 1'b0);
       saved_register_max = maximum(maximum(frames, skipped_total),
                                    maximum(maximum(outside_high[0], outside_high[1]),
                                            maximum(outside_high[2], outside_high[3])));
@@ -474,6 +486,7 @@ package tcspc_model_pkg;
       page_now         = 1 - page_now;
       drain_active     = 1;
       skipped_decided.delete();
+      drain_state_change(real'(cycle + 1), 1'b1);
     endfunction
 
     function void acquisition_possible(longint time_from, longint time_to, ref longint values [$]);
@@ -762,6 +775,7 @@ package tcspc_model_pkg;
       skips_high   = int'(saturate(skips_high, REGISTER_MAX));
       drain_active    = 0;
       drain_end_cycle = cycle;
+      drain_state_change(real'(cycle + 1), 1'b0);
       foreach (skipped_decided[i]) begin
         if (skipped_decided[i] >= cycle - SYNC_MARGIN) begin
           note_fault($sformatf("sync at cycle %0d too close to the drain end at %0d", skipped_decided[i], cycle));
@@ -775,6 +789,62 @@ package tcspc_model_pkg;
                          entry.frame, skips_low, skips_high, skips_seen);
       end
       return "";
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Drain state
+    // -------------------------------------------------------------------------
+
+    // A main reset cancels a change that its assertion comes before
+    function void drain_state_change(real instant, bit value);
+      while ((drain_state_time.size() > 1) && (drain_state_time[drain_state_time.size() - 1] >= instant)) begin
+        void'(drain_state_time.pop_back());
+        void'(drain_state_value.pop_back());
+      end
+      drain_state_time.push_back(instant);
+      drain_state_value.push_back(value);
+      if (drain_state_time.size() > 16) begin
+        void'(drain_state_time.pop_front());
+        void'(drain_state_value.pop_front());
+      end
+    endfunction
+
+    // Window of a STATUS read captured at instant capture. DRAIN_BUSY shows
+    // the drain state at the clk_cfg edge two cycles before the capture, or
+    // either value where the state changed in the clk_main cycle before it.
+    function real drain_window_from(real capture);
+      return capture - 2.0 * cfg_period - 1.0;
+    endfunction
+
+    function real drain_window_to(real capture);
+      return capture - 2.0 * cfg_period;
+    endfunction
+
+    // Every value that the drain state takes in the window. A change at
+    // time_from is taken as before the window.
+    function void drain_state_possible(real time_from, real time_to, ref bit values [$]);
+      bit seen_0;
+      bit seen_1;
+      seen_0 = 0;
+      seen_1 = 0;
+      for (int i = 0; i < drain_state_time.size(); i++) begin
+        real in_force_until;
+        in_force_until = (i == drain_state_time.size() - 1) ? 1.0e18 : drain_state_time[i + 1];
+        if ((drain_state_time[i] <= time_to) && (in_force_until > time_from)) begin
+          if (drain_state_value[i]) begin
+            seen_1 = 1;
+          end else begin
+            seen_0 = 1;
+          end
+        end
+      end
+      values.delete();
+      if (seen_0) begin
+        values.push_back(1'b0);
+      end
+      if (seen_1) begin
+        values.push_back(1'b1);
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -913,9 +983,10 @@ package tcspc_model_pkg;
       gain_value[h][g][half]   = data & 16'hFFFF;
     endfunction
 
-    // Checks a reply and applies the request. Returns a fault text.
+    // Checks a reply and applies the request. Returns a fault text. capture is
+    // the instant of the clk_cfg edge after the one that sampled the data word.
     function string ring_end(int command, int address, int data, longint time_sent, longint time_reply,
-                             int reply_command, int reply_address, int reply_data);
+                             real capture, int reply_command, int reply_address, int reply_data);
       bit    write;
       int    space;
       int    status;
@@ -982,7 +1053,7 @@ package tcspc_model_pkg;
 
       if ((space == 0) && (address == 6) && !write && (status == STATUS_OK)) begin
         string fault;
-        fault = status_check(reply_data, time_sent, time_reply);
+        fault = status_check(reply_data, time_sent, time_reply, capture);
         if (fault != "") begin
           return {where, ": ", fault};
         end
@@ -1035,7 +1106,7 @@ package tcspc_model_pkg;
     endfunction
 
     // Live STATUS bits that may be seen over a read window
-    function string status_check(int seen, longint time_sent, longint time_reply);
+    function string status_check(int seen, longint time_sent, longint time_reply, real capture);
       longint from_time;
       longint acquiring [$];
       bit     reset_one;
@@ -1044,6 +1115,11 @@ package tcspc_model_pkg;
       bit     busy_zero;
       bit     active_one;
       bit     active_zero;
+      real    drain_from;
+      real    drain_to;
+      bit     draining [$];
+      bit     drain_seen;
+      bit     drain_allowed;
       from_time  = time_sent - 4 * cfg_cycles;
       reset_one  = main_reset_touches(from_time, time_reply);
       reset_zero = !main_reset_covers(from_time, time_reply);
@@ -1071,7 +1147,17 @@ package tcspc_model_pkg;
           active_zero = 1;
         end
       end
-      if ((seen & 16'hFFF8) != 0) begin
+      drain_from = drain_window_from(capture);
+      drain_to   = drain_window_to(capture);
+      drain_state_possible(drain_from, drain_to, draining);
+      drain_seen    = (seen >> 3) & 1;
+      drain_allowed = 0;
+      foreach (draining[i]) begin
+        if (draining[i] == drain_seen) begin
+          drain_allowed = 1;
+        end
+      end
+      if ((seen & 16'hFFF0) != 0) begin
         return $sformatf("STATUS 0x%04h has unnamed bits set", seen);
       end
       if ((seen & 1) ? !reset_one : !reset_zero) begin
@@ -1082,6 +1168,10 @@ package tcspc_model_pkg;
       end
       if ((seen & 4) ? !active_one : !active_zero) begin
         return $sformatf("STATUS 0x%04h: acquisition-active bit %0b unexpected", seen, (seen >> 2) & 1);
+      end
+      if (!drain_allowed) begin
+        return $sformatf("STATUS 0x%04h: DRAIN_BUSY %0b, drain state %0b from cycle %0.2f to %0.2f, capture at %0.2f",
+                         seen, drain_seen, !drain_seen, drain_from, drain_to, capture);
       end
       return "";
     endfunction

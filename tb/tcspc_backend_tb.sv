@@ -93,6 +93,7 @@ module tcspc_backend_tb;
   longint      cycle             = 0;
   longint      cfg_count         = 0;
   realtime     main_rise_time    = 0;
+  realtime     cfg_rise_time     = 0;
 
   // Main reset bookkeeping
   longint      release_cycle      = 0;
@@ -138,6 +139,7 @@ module tcspc_backend_tb;
   longint      current_total      = 0;
   int          current_frame      = 0;
   longint      last_word_cycle    = 0;
+  longint      word_cycle         = 0;
   longint      words_done         = 0;
 
   // Port waveform checks
@@ -179,7 +181,12 @@ module tcspc_backend_tb;
   int          outstanding_address = 0;
   int          outstanding_data    = 0;
   longint      outstanding_sent    = 0;
+  real         outstanding_capture = 0.0;
   longint      ring_served        = 0;
+
+  // DRAIN_BUSY reads by change (swap, end, main reset) and by the change's
+  // place against the read's window
+  int          window_hits [3][4];
 
   // ===========================================================================
   // Failure
@@ -214,8 +221,9 @@ module tcspc_backend_tb;
   task automatic run_cfg_clock();
     #(cfg_offset_ns);
     forever begin
-      cfg_count = cfg_count + 1;
-      clk_cfg   = 1'b1;
+      cfg_count     = cfg_count + 1;
+      cfg_rise_time = $realtime;
+      clk_cfg       = 1'b1;
       #(cfg_period_ns / 2.0);
       clk_cfg   = 1'b0;
       #(cfg_period_ns / 2.0);
@@ -229,6 +237,15 @@ module tcspc_backend_tb;
   task automatic wait_cfg(int count);
     repeat (count) @(posedge clk_cfg);
   endtask
+
+  // Time on the model's scale, on which clk_main edge c is instant c
+  function automatic real model_time(realtime at);
+    return at / period_ns + 0.5;
+  endfunction
+
+  function automatic realtime cfg_edge_time(longint edge_number);
+    return cfg_rise_time + (edge_number - cfg_count) * cfg_period_ns;
+  endfunction
 
   function automatic bit main_running();
     return rst_main_n && (cycle > release_cycle + 3);
@@ -550,6 +567,13 @@ module tcspc_backend_tb;
         end
         return ($urandom % 100) < 80;
       end
+      3: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 1'b0;
+        end
+        return 1'b1;
+      end
       default: return 1'b1;
     endcase
   endfunction
@@ -570,6 +594,7 @@ module tcspc_backend_tb;
     end
     words_done = words_done + 1;
     word_index = word_index + 1;
+    word_cycle = cycle;
     if (word_index == DRAIN_WORDS) begin
       word_index      = 0;
       drains_done     = drains_done + 1;
@@ -659,7 +684,7 @@ module tcspc_backend_tb;
   task automatic main_reset_assert_now();
     rst_main_n        = 1'b0;
     main_assert_time  = $realtime;
-    model.main_reset_assert(cycle);
+    model.main_reset_assert(cycle, model_time($realtime));
     rd_pending        = 1'b0;
     rd_hold           = 1'b0;
     word_index        = 0;
@@ -799,7 +824,7 @@ module tcspc_backend_tb;
                reply_words[0], reply_words[1], reply_words[2]);
     end
     fault = model.ring_end(outstanding_command, outstanding_address, outstanding_data, outstanding_sent,
-                           reply_cycle, reply_words[0], reply_words[1], reply_words[2]);
+                           reply_cycle, outstanding_capture, reply_words[0], reply_words[1], reply_words[2]);
     if (fault != "") begin
       fail(fault);
     end
@@ -822,7 +847,8 @@ module tcspc_backend_tb;
     #20.0;
     cfg_in_data  = 16'(word_2);
     @(posedge clk_cfg);
-    request_last_cfg = cfg_count;
+    request_last_cfg    = cfg_count;
+    outstanding_capture = model_time(cfg_edge_time(cfg_count + 1));
     #20.0;
     cfg_in_data  = 16'($urandom);
   endtask
@@ -872,6 +898,12 @@ module tcspc_backend_tb;
 
     if (!model.main_reset_touches(time_sent, cycle) && (reply_first_cfg - request_last_cfg > 64)) begin
       fail($sformatf("ring reply to 0x%04h after %0d clk_cfg cycles", address, reply_first_cfg - request_last_cfg));
+    end
+
+    // A global read replies on the edge after its capture edge
+    if (!write && (address <= 7) && (reply_first_cfg != request_last_cfg + 2)) begin
+      fail($sformatf("global read of 0x%04h: reply command word %0d clk_cfg cycles after the data word",
+                     address, reply_first_cfg - request_last_cfg));
     end
     last_duration = int'(cfg_count - sent_cfg);
     status        = (reply_words[0] >> 6) & 3;
@@ -2061,6 +2093,267 @@ module tcspc_backend_tb;
   endtask
 
   // ===========================================================================
+  // Test: DRAIN_BUSY at the swap, the drain end and a main reset
+  // ===========================================================================
+
+  // Place of a change against the window of a read captured at capture. The
+  // window holds one clk_main edge: 0 is the edge before it, 1 the edge in it,
+  // 2 and 3 the first and second edges after it, and -1 is elsewhere.
+  function automatic int window_place(real instant, real capture);
+    real window_from;
+    real window_to;
+    window_from = model.drain_window_from(capture);
+    window_to   = model.drain_window_to(capture);
+    for (int place = 0; place < 4; place++) begin
+      if ((instant > window_from + real'(place - 1)) && (instant <= window_to + real'(place - 1))) begin
+        return place;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic real capture_instant(longint capture_edge);
+    return model_time(cfg_edge_time(capture_edge));
+  endfunction
+
+  // clk_main edge c such that instant c + fraction is at place, or -1
+  function automatic longint edge_at_place(real capture, int place, real fraction);
+    longint first;
+    first = longint'($floor(model.drain_window_from(capture))) - 2;
+    for (longint edge_number = first; edge_number < first + 8; edge_number++) begin
+      if (window_place(real'(edge_number) + fraction, capture) == place) begin
+        return edge_number;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic count_place(int kind, real instant, real capture);
+    int place;
+    place = window_place(instant, capture);
+    if (place >= 0) begin
+      window_hits[kind][place]++;
+    end
+    if (verbose) begin
+      $display("cycle %0d: change %0d at %0.2f, read captured at %0.2f, place %0d", cycle, kind, instant,
+               capture, place);
+    end
+  endtask
+
+  task automatic ring_idle();
+    while (host_busy || (ring_requests.size() != 0)) begin
+      @(posedge clk_cfg);
+    end
+  endtask
+
+  // The idle host takes a request at the next clk_cfg edge and sends the
+  // command word at the edge after it, four edges ahead of the capture edge
+  task automatic status_read_at(longint capture_edge);
+    ring_idle();
+    if (cfg_count >= capture_edge - 5) begin
+      fail($sformatf("bench sequence: STATUS read for clk_cfg edge %0d asked at edge %0d", capture_edge,
+                     cfg_count));
+    end
+    while (cfg_count < capture_edge - 6) begin
+      @(posedge clk_cfg);
+    end
+    #(cfg_period_ns * 0.3);
+    ring_check(16'h0006);
+    if (request_last_cfg + 1 != capture_edge) begin
+      fail($sformatf("bench sequence: STATUS read captured at clk_cfg edge %0d, planned %0d",
+                     request_last_cfg + 1, capture_edge));
+    end
+  endtask
+
+  // Accepted sync whose swap is at place in the window of a STATUS read
+  task automatic swap_read(int place);
+    longint capture_edge;
+    real    capture;
+    longint swap;
+
+    wait_drain_idle();
+    ring_idle();
+    capture_edge = cfg_count + 12;
+    capture      = capture_instant(capture_edge);
+    swap         = edge_at_place(capture, place, 0.0);
+    fork
+      status_read_at(capture_edge);
+      sync_pulse(swap - 1, 1);
+    join
+    count_place(0, real'(swap), capture);
+  endtask
+
+  // Accepted sync whose drain start, 32 cycles after the swap, is offset
+  // clk_main edges before the edge in the window of a STATUS read
+  task automatic start_read(int offset);
+    longint capture_edge;
+    longint swap;
+
+    wait_drain_idle();
+    ring_idle();
+    capture_edge = cfg_count + 16;
+    swap         = edge_at_place(capture_instant(capture_edge), 1, 0.0) - offset - DRAIN_DELAY;
+    fork
+      status_read_at(capture_edge);
+      sync_pulse(swap - 1, 1);
+    join
+  endtask
+
+  // With rd_ready at 1 the last words leave one per rd_clk cycle, so the end
+  // is known well ahead, and a stall of n rd_clk cycles moves it by 2n. The
+  // read goes to the first edge that puts the end at place; if none does,
+  // the next place is tried.
+  task automatic end_read(int place, longint base);
+    longint predicted;
+    longint capture_edge;
+    int     stall;
+    int     wanted;
+    bit     found;
+
+    wait_words(base + DRAIN_WORDS - 200);
+    predicted    = word_cycle + 2 * (base + DRAIN_WORDS - words_done) + 1;
+
+    // Read edge and stall
+    found        = 1'b0;
+    capture_edge = 0;
+    stall        = 0;
+    for (int attempt = 0; (attempt < 4) && !found; attempt++) begin
+      wanted = (place + attempt) % 4;
+      for (int stall_cycles = 0; (stall_cycles < 4) && !found; stall_cycles++) begin
+        for (longint edge_number = cfg_count + 8; (edge_number < cfg_count + 80) && !found; edge_number++) begin
+          if (window_place(real'(predicted + 2 * stall_cycles), capture_instant(edge_number)) == wanted) begin
+            found        = 1'b1;
+            capture_edge = edge_number;
+            stall        = stall_cycles;
+          end
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("bench sequence: no STATUS read puts the drain end at %0d near its window", predicted));
+    end
+
+    ready_mode = 3;
+    stall_left = stall;
+    status_read_at(capture_edge);
+    while (model.drain_active) begin
+      @(posedge clk_main);
+    end
+    ready_mode = 0;
+    count_place(1, real'(model.drain_end_cycle + 1), capture_instant(capture_edge));
+  endtask
+
+  // Main reset in mid-drain, asserted at place in the window of a STATUS
+  // read, and released on a clk_main edge of the given parity, which sets
+  // the phase of rd_clk from then on
+  task automatic reset_read(int place, int parity);
+    longint capture_edge;
+    real    capture;
+    longint assertion;
+    longint base;
+
+    wait_drain_idle();
+    base = words_done;
+    start_read(place - 4);
+    wait_words(base + 100 + 40 * place);
+
+    // Reset against a read
+    ring_idle();
+    capture_edge = cfg_count + 12;
+    capture      = capture_instant(capture_edge);
+    assertion    = edge_at_place(capture, place, 0.37);
+    fork
+      status_read_at(capture_edge);
+      begin
+        while (cycle < assertion) begin
+          @(posedge clk_main);
+        end
+        #(period_ns * 0.37);
+        main_reset_assert_now();
+        repeat (32) @(posedge clk_main);
+        if ((cycle % 2) != parity) begin
+          @(posedge clk_main);
+        end
+        #(period_ns * 0.37);
+        main_reset_release_now();
+      end
+    join
+    count_place(2, real'(assertion) + 0.37, capture);
+
+    // Idle after the release and the clear sweep
+    ring_check(16'h0006);
+    while (cycle < release_cycle + SWEEP_CYCLES + SWEEP_MARGIN + 60) begin
+      @(posedge clk_main);
+    end
+    ring_check(16'h0006);
+  endtask
+
+  task automatic test_drain_status();
+    string  changes [3];
+    int     parity;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      window_hits[kind] = '{0, 0, 0, 0};
+    end
+    start_up();
+    set_acquire(1'b1);
+    ring_check(16'h0006);
+
+    // Swap and end at each place, with rd_clk in the phase after start-up.
+    // The drain end falls only on every other clk_main edge, so this phase
+    // reaches two of the four end places.
+    for (int round = 0; round < 4; round++) begin
+      longint base;
+      wait_drain_idle();
+      base = words_done;
+      swap_read(round);
+      ring_check(16'h0006);
+      wait_words(base + 1000);
+      ring_check(16'h0006);
+      end_read(round, base);
+      ring_check(16'h0006);
+      $display("drain_status: round %0d, drain ended at cycle %0d", round, model.drain_end_cycle + 1);
+    end
+
+    // Main reset at each place, released in the other rd_clk phase
+    parity = int'((release_cycle + 1) % 2);
+    for (int place = 0; place < 4; place++) begin
+      reset_read(place, parity);
+      $display("drain_status: main reset at place %0d, released at cycle %0d", place, release_cycle);
+    end
+
+    // Drain start and end, with the end on the other edges. With the drain
+    // starts of the main reset rounds, the window's edge takes each of the
+    // eight edges from four before the drain start to three after it.
+    for (int round = 0; round < 4; round++) begin
+      longint base;
+      wait_drain_idle();
+      base = words_done;
+      start_read(round);
+      wait_words(base + 1000);
+      ring_check(16'h0006);
+      end_read(round + 1, base);
+      $display("drain_status: round %0d, drain ended at cycle %0d", round + 4, model.drain_end_cycle + 1);
+    end
+    wait_drain_idle();
+    ring_check(16'h0006);
+
+    // Every place reached
+    changes = '{"swap", "drain end", "main reset"};
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("drain_status: reads at the %s: %0d before, %0d inside, %0d and %0d after the window",
+               changes[kind], window_hits[kind][0], window_hits[kind][1], window_hits[kind][2],
+               window_hits[kind][3]);
+      for (int place = 0; place < 4; place++) begin
+        if (window_hits[kind][place] == 0) begin
+          fail($sformatf("bench sequence: no read with the %s at place %0d of its window", changes[kind], place));
+        end
+      end
+    end
+    read_main_registers();
+  endtask
+
+  // ===========================================================================
   // Watchdog and sequence
   // ===========================================================================
 
@@ -2073,7 +2366,7 @@ module tcspc_backend_tb;
     void'($urandom(seed));
     cfg_ratio     = int'(cfg_period_ns / period_ns + 0.999);
     cfg_offset_ns = 37.3 + 1.1 * (seed % 7);
-    model         = new(cfg_ratio);
+    model         = new(cfg_ratio, cfg_period_ns / period_ns);
     for (int h = 0; h < 64; h++) begin
       segment_mask[h] = 0;
     end
@@ -2100,18 +2393,19 @@ module tcspc_backend_tb;
 
     $display("test %s, seed %0d, clk_main period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":    test_workload();
-      "coarse":      test_coarse();
-      "sync_page":   test_sync_page();
-      "forwarding":  test_forwarding();
-      "segments":    test_segments();
-      "fold_window": test_fold_window();
-      "drain":       test_drain();
-      "ring":        test_ring();
-      "main_reset":  test_main_reset();
-      "ring_reset":  test_ring_reset();
-      "both_resets": test_both_resets();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "coarse":       test_coarse();
+      "sync_page":    test_sync_page();
+      "forwarding":   test_forwarding();
+      "segments":     test_segments();
+      "fold_window":  test_fold_window();
+      "drain":        test_drain();
+      "ring":         test_ring();
+      "main_reset":   test_main_reset();
+      "ring_reset":   test_ring_reset();
+      "both_resets":  test_both_resets();
+      "drain_status": test_drain_status();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     check_model();
