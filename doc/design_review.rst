@@ -99,3 +99,21 @@ stood.
           ring registers still read as programmed.                acquisition resumes after the clear
                                                                   sweep if ACQUIRE is still 1.
    =====  ============================================  ========  ========================================  ========================
+
+4. Changes after release
+========================
+
+Release 1.3 adds one change to the interface, made as an ECO on release 1.2's
+final layout. It is listed below with the test that covers it.
+
+.. table:: Changes after release
+
+   =====  ============================================  ========  ========================================  ========================
+   ID     Case                                          Severity  Change                                    Covered by
+   =====  ============================================  ========  ========================================  ========================
+   CR-1   The host sees acquisition active in STATUS    medium    STATUS bit 3 DRAIN_BUSY, 1 from the page  bench run
+          bit 2 but not whether a drain runs, so it               swap to the clk_main edge after the       ``drain_status``, with
+          cannot tell from the ring when the readout              drain's last transfer, taken from a       the model judging bit 3
+          of a frame has ended.                                   main-domain register through a two-       on every STATUS read
+                                                                  stage synchronizer.
+   =====  ============================================  ========  ========================================  ========================

@@ -14,6 +14,7 @@ module drain (
   input  logic [15:0]  frame_number,
   input  logic [15:0]  skipped_syncs,
   output logic         drain_busy,
+  output logic         drain_done,
   output logic [3:0]   bank_read,
   output logic         bank_page,
   output logic [8:0]   bank_address,
@@ -103,6 +104,8 @@ module drain (
              && !staged
              && (write_pointer == read_pointer)
              && !rd_valid;
+
+  assign drain_done = done;
 
   always_ff @(posedge core_clock or negedge main_reset_n) begin
     if (!main_reset_n) begin

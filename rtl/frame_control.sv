@@ -12,6 +12,7 @@ module frame_control (
   input  logic [7:0]  laser_period_minus_one,
   input  logic        clear_busy,
   input  logic        drain_busy,
+  input  logic        drain_done,
 
   output logic        load_enable,
   output logic        acquisition_active,
@@ -20,6 +21,7 @@ module frame_control (
 
   output logic        drain_start,
   output logic        drain_page,
+  output logic        drain_status,
   output logic [15:0] frame_number,
   output logic [15:0] skipped_syncs,
   output logic [15:0] skipped_syncs_total
@@ -148,6 +150,23 @@ module frame_control (
       end else if (drain_delay != '0) begin
         drain_delay <= drain_delay - 6'd1;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drain status
+  // ---------------------------------------------------------------------------
+
+  // Registered for the ring's STATUS synchronizer: 1 from the swap until the
+  // edge at which the drain clears its busy flag, as drain_in_progress is
+  always_ff @(posedge clk_main or negedge main_reset_n) begin
+    if (!main_reset_n) begin
+      drain_status <= 1'b0;
+    end else begin
+      drain_status <= sync_accepted
+                   || (drain_delay != '0)
+                   || drain_start
+                   || (drain_busy && !drain_done);
     end
   end
 

@@ -25,6 +25,7 @@ module register_ring (
   output logic        main_in_reset,
   input  logic        clear_busy,
   input  logic        acquisition_active,
+  input  logic        drain_busy,
 
   // Configuration held words
   output logic        acquire_enable,
@@ -94,6 +95,7 @@ module register_ring (
   logic main_acknowledge_sync;
   logic clear_busy_sync;
   logic acquisition_active_sync;
+  logic drain_busy_sync;
 
   // The handshake synchronizers have no reset, so a ring reset never makes a
   // request in flight look acknowledged or the main domain look running
@@ -131,6 +133,15 @@ module register_ring (
     .reset_n  (ring_reset_n),
     .data_in  (acquisition_active),
     .data_out (acquisition_active_sync)
+  );
+
+  synchronizer #(
+    .RESET_VALUE (1'b0)
+  ) u_sync_drain_busy (
+    .clock    (clk_ring),
+    .reset_n  (ring_reset_n),
+    .data_in  (drain_busy),
+    .data_out (drain_busy_sync)
   );
 
   assign main_in_reset = !main_running_sync;
@@ -186,7 +197,7 @@ module register_ring (
       3'd3:    global_value = window_start[15:0];
       3'd4:    global_value = {12'd0, window_start[19:16]};
       3'd5:    global_value = {12'd0, bin_shift};
-      3'd6:    global_value = {13'd0, acquisition_active_sync, clear_busy_sync, main_in_reset};
+      3'd6:    global_value = {12'd0, drain_busy_sync, acquisition_active_sync, clear_busy_sync, main_in_reset};
       default: global_value = discarded;
     endcase
   end

@@ -89,6 +89,7 @@ module tcspc_backend #(
   logic        clear_busy_status;
   logic [3:0]  bank_clear_busy;
   logic        acquisition_active;
+  logic        drain_status;
 
   logic        ring_acquire_enable;
   logic [7:0]  ring_laser_period_minus_one;
@@ -122,6 +123,7 @@ module tcspc_backend #(
     .main_in_reset          (main_in_reset),
     .clear_busy             (clear_busy_status),
     .acquisition_active     (acquisition_active),
+    .drain_busy             (drain_status),
     .acquire_enable         (ring_acquire_enable),
     .laser_period_minus_one (ring_laser_period_minus_one),
     .window_start           (ring_window_start),
@@ -209,6 +211,7 @@ module tcspc_backend #(
   logic        drain_start;
   logic        drain_page;
   logic        drain_busy;
+  logic        drain_done;
 
   frame_control u_frame_control (
     .clk_main               (clk_main),
@@ -219,12 +222,14 @@ module tcspc_backend #(
     .laser_period_minus_one (laser_period_minus_one),
     .clear_busy             (clear_busy),
     .drain_busy             (drain_busy),
+    .drain_done             (drain_done),
     .load_enable            (load_enable),
     .acquisition_active     (acquisition_active),
     .conversion_coarse      (conversion_coarse),
     .conversion_page        (conversion_page),
     .drain_start            (drain_start),
     .drain_page             (drain_page),
+    .drain_status           (drain_status),
     .frame_number           (frame_number),
     .skipped_syncs          (skipped_syncs),
     .skipped_syncs_total    (skipped_syncs_total)
@@ -430,6 +435,7 @@ module tcspc_backend #(
     .frame_number    (frame_number),
     .skipped_syncs   (skipped_syncs),
     .drain_busy      (drain_busy),
+    .drain_done      (drain_done),
     .bank_read       (bank_read),
     .bank_page       (bank_page),
     .bank_address    (bank_address),
