@@ -19,7 +19,7 @@ export THREADS
 export RATE_COUNTER_WIDTH
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish gds eco views check_floorplan clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish gds eco patch repair views check_floorplan clean FORCE
 
 all: place
 
@@ -32,6 +32,8 @@ route:           $(BUILD)/6_route.odb
 finish:          $(BUILD)/final.gds
 gds:             finish
 eco:             $(BUILD)/7_eco.odb
+patch:           $(BUILD)/9_patch.odb
+repair:          $(BUILD)/9_repair.odb
 views:           $(STAMPS)/views.done
 check_floorplan: $(STAMPS)/check_floorplan.pass
 
@@ -51,6 +53,50 @@ define content_stamp
 endef
 
 SETTINGS := flow/settings.tcl
+
+# Detailed routing of an ECO's placed database, from $(1) to $(2) with logs
+# named after $(3). A stop on a pin without access (DRT-1231) makes
+# eco_route.tcl save the database with that cell's nets unrouted and ask for
+# another session.
+define route_eco
+	route_input=$(1); for attempt in 1 2 3 4 5 6; do \
+	    route_log=$(LOGS)/$(3)_$$attempt.log; \
+	    ECO_ROUTE_INPUT=$$route_input ECO_ROUTE_OUTPUT=$(2) $(OPENROAD) flow/eco_route.tcl > $$route_log 2>&1 && break; \
+	    grep -q '^eco_route: retry' $$route_log && [ $$attempt -lt 6 ] || { tail -20 $$route_log; exit 1; }; \
+	    grep '^eco_route:' $$route_log; route_input=$(2)_retry; \
+	done
+endef
+
+# ==============================================================================
+# Release 1.2 base
+# ==============================================================================
+
+# Release 1.3 is release 1.2 plus a functional ECO. Its base is rebuilt from
+# release 1.2's committed files, taken from the repository's history at that
+# commit, by that commit's own Makefile, at the thread count of the signed run,
+# since the placer and router repeat exactly only at a fixed count. The base's
+# final netlist and DEF must equal the signed run's, whose digests
+# flow/base.sha256 holds.
+BASE_COMMIT  := ff99d2d4168b68b23ba07f611408281029b341c6
+BASE_THREADS := 12
+BASE_TREE    := build/base/tree
+BASE_BUILD   := $(BASE_TREE)/build/$(DESIGN)
+
+.PHONY: base
+base: $(STAMPS)/base.pass
+
+$(STAMPS)/base.hash: flow/base.sha256 FORCE
+	$(call content_stamp,commit=$(BASE_COMMIT) threads=$(BASE_THREADS) kit=$(PDK_ROOT),flow/base.sha256)
+
+$(BASE_BUILD)/final.odb: $(STAMPS)/base.hash
+	rm -rf build/base
+	mkdir -p $(BASE_TREE)
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	$(MAKE) -C $(BASE_TREE) THREADS=$(BASE_THREADS) finish > $(LOGS)/0_base.log 2>&1 || { tail -20 $(LOGS)/0_base.log; exit 1; }
+
+$(STAMPS)/base.pass: $(BASE_BUILD)/final.odb
+	cd $(BASE_BUILD) && sha256sum --check $(CURDIR)/flow/base.sha256
+	@touch $@
 
 # ==============================================================================
 # Stages
@@ -114,7 +160,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
 	done
 	@for file in 5_cts_slow $(subst :,_,$(addprefix 5_cts_,$(HOLD_ROUNDS))); do sed -n '1,/^$$/p' $(BUILD)/reports/$${file}_timing.txt; done
 
-ROUTE_INPUTS := $(BUILD)/5_cts.odb flow/route.tcl flow/extract.tcl flow/corner_timing.tcl flow/net_names.tcl \
+ROUTE_INPUTS := $(BUILD)/5_cts.odb flow/route.tcl flow/route_antennas.tcl flow/extract.tcl flow/corner_timing.tcl flow/net_names.tcl \
                 flow/report_timing.tcl constraints/func.sdc $(SETTINGS)
 
 $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
@@ -135,7 +181,8 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 # Each later round extracts that routed result, repairs the nets still over
 # the slew target and routes them again. The round after the last only
 # checks, and names every net left over the target.
-ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/clock_trim.tcl flow/eco_route.tcl flow/extract.tcl flow/net_names.tcl \
+ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/clock_trim.tcl flow/eco_route.tcl flow/route_antennas.tcl \
+              flow/extract.tcl flow/net_names.tcl \
               flow/corner_timing.tcl flow/report_timing.tcl \
               constraints/func.sdc constraints/shift.sdc $(SETTINGS)
 ECO_ROUNDS := 3
@@ -153,12 +200,7 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	        || { grep '^eco:' $$log; tail -20 $$log; exit 1; }; \
 	    grep '^eco:' $$log; \
 	    grep -qE '^eco: round [0-9]+, (no net|[0-9]+ nets left) over the slew target' $$log && break; \
-	    route_input=7_eco_placed; for attempt in 1 2 3 4 5 6; do \
-	        route_log=$(LOGS)/7_eco_route_$${round}_$$attempt.log; \
-	        ECO_ROUTE_INPUT=$$route_input $(OPENROAD) flow/eco_route.tcl > $$route_log 2>&1 && break; \
-	        grep -q '^eco_route: retry' $$route_log && [ $$attempt -lt 6 ] || { tail -20 $$route_log; exit 1; }; \
-	        grep '^eco_route:' $$route_log; route_input=7_eco_retry; \
-	    done; \
+	    $(call route_eco,7_eco_placed,7_eco,7_eco_route_$$round); \
 	    input=7_eco; \
 	done
 	EXTRACT_STAGE=7_eco EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl > $(LOGS)/7_eco_extract_fast.log 2>&1 \
@@ -170,7 +212,70 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	done
 	@for round in func_slow func_fast shift_slow shift_fast; do sed -n '1,/^$$/p' $(BUILD)/reports/7_eco_$${round}_timing.txt; done
 
-FINISH_INPUTS := $(BUILD)/7_eco.odb flow/finish.tcl flow/net_names.tcl flow/stream_gds.py $(SETTINGS)
+# ==============================================================================
+# Functional ECO
+# ==============================================================================
+
+# Release 1.3 patches the base's final database. The new RTL's synthesis
+# names the changed registers and their fan-in cones (flow/patch_cones.py),
+# patch.tcl copies them in, places them in the fill and sweeps what they
+# leave dead, and only nets whose pins changed are routed again. Repair then
+# runs on the patch's extracted parasitics in a session for each mode and
+# corner, the first of which balances the ring's clock tree, and the
+# repaired layout is routed, extracted and timed.
+KIT_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+KIT_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+PATCH_INPUTS := flow/base.sha256 $(BUILD)/1_synth.v flow/patch_cones.py flow/patch.tcl flow/patch_place.tcl \
+                flow/eco_route.tcl flow/route_antennas.tcl $(SETTINGS)
+
+$(STAMPS)/patch.hash: $(PATCH_INPUTS) $(STAMPS)/base.pass FORCE
+	$(call content_stamp,kit=$(PDK_ROOT),$(PATCH_INPUTS))
+
+$(BUILD)/9_patch.odb: $(STAMPS)/patch.hash
+	rm -rf $(BUILD)/runtime
+	cp -r $(BASE_BUILD)/runtime $(BUILD)/runtime
+	$(PYTHON_EXE) flow/patch_cones.py --base $(BASE_BUILD)/1_synth.v --base-final $(BASE_BUILD)/final.v \
+	    --new $(BUILD)/1_synth.v --liberty $(KIT_LIB_SLOW) --lef $(KIT_SRAM_LEF) \
+	    --tcl $(BUILD)/9_patch_cones.tcl --report $(BUILD)/reports/9_patch_cones.txt
+	$(OPENROAD) flow/patch.tcl > $(LOGS)/9_patch.log 2>&1 || { tail -20 $(LOGS)/9_patch.log; exit 1; }
+	@grep '^patch:' $(LOGS)/9_patch.log | grep -v 'from its target'
+	$(call route_eco,9_patch_placed,9_patch,9_patch_route)
+
+REPAIR_INPUTS := $(BUILD)/9_patch.odb flow/patch_repair.tcl flow/ring_balance.tcl flow/patch_place.tcl \
+                 flow/report_timing.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/extract.tcl \
+                 flow/corner_timing.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS)
+REPAIR_ROUNDS := func:slow func:fast shift:slow shift:fast
+
+$(STAMPS)/repair.hash: $(REPAIR_INPUTS) FORCE
+	$(call content_stamp,kit=$(PDK_ROOT) rounds=$(REPAIR_ROUNDS),$(REPAIR_INPUTS))
+
+$(BUILD)/9_repair.odb: $(STAMPS)/repair.hash
+	for corner in slow fast; do \
+	    EXTRACT_STAGE=9_patch EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(LOGS)/9_patch_extract_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/9_patch_extract_$$corner.log; exit 1; }; \
+	done
+	input=9_patch; for round in $(REPAIR_ROUNDS); do \
+	    mode=$${round%%:*}; corner=$${round#*:}; log=$(LOGS)/9_repair_$${mode}_$$corner.log; \
+	    REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_INPUT=$$input REPAIR_OUTPUT=9_repair_placed \
+	        REPAIR_SPEF=9_patch_$$corner.spef $(OPENROAD) flow/patch_repair.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    ! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $$log || exit 1; \
+	    grep -E '^(patch_repair|ring_balance):' $$log; \
+	    input=9_repair_placed; \
+	done
+	$(call route_eco,9_repair_placed,9_repair,9_repair_route)
+	for corner in slow fast; do \
+	    EXTRACT_STAGE=9_repair EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(LOGS)/9_repair_extract_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/9_repair_extract_$$corner.log; exit 1; }; \
+	done
+	for round in func:slow func:fast shift:slow shift:fast; do \
+	    mode=$${round%%:*}; corner=$${round#*:}; \
+	    TIMING_STAGE=9_repair TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl \
+	        > $(LOGS)/9_repair_$${mode}_$${corner}_timing.log 2>&1 || { tail -20 $(LOGS)/9_repair_$${mode}_$${corner}_timing.log; exit 1; }; \
+	done
+	@for round in func_slow func_fast shift_slow shift_fast; do sed -n '1,/^$$/p' $(BUILD)/reports/9_repair_$${round}_timing.txt; done
+
+FINISH_INPUTS := $(BUILD)/9_repair.odb flow/finish.tcl flow/net_names.tcl flow/stream_gds.py $(SETTINGS)
 
 $(STAMPS)/finish.hash: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,kit=$(PDK_ROOT),$(FINISH_INPUTS))

@@ -35,7 +35,8 @@ the flip-flops that a trial synthesis of each unit counted.
                                                capture register, four rate counters with snapshots,
                                                channel setting shadows
    frame_control          1       clk_main     sync capture, coarse counter, page, 12-deep history,    175
-                                               swap, drain start, frame and skip counters
+                                               swap, drain start and status, frame and skip
+                                               counters
    serializer             4       clk_main     holding register of four lanes, one event a cycle       124
    correction_pipeline    4       clk_main     segment, gain capture, split multiply, time, fold,      214
                                                window and bin
@@ -44,8 +45,9 @@ the flip-flops that a trial synthesis of each unit counted.
                                                saturating increment, clear sweep
    drain                  1       clk_main,    bank reads, two-entry launch buffer, readout            160
                                   clk_rd       registers
-   register_ring          1       clk_cfg      ring entry and exit, global registers, discard          194
-                                               counter, main request channel
+   register_ring          1       clk_cfg      ring entry and exit, global registers, status           194
+                                               synchronizers, discard counter, main request
+                                               channel
    ring_node              16      clk_cfg      four CHANNEL registers, snapshot handshake              117
    ring_bridge            1       clk_main     main side of the request channel, configuration         small
                                                copies, gain access and main counters
@@ -218,6 +220,15 @@ In shift it is an ordinary scan flip-flop, and without them it led the mean
 register arrival by 1.84 ns at ss in run 09, against the port skew limit of
 1.5 ns.
 
+The ring's tree has leaves of up to 24 sinks, taps within 500 um and two levels
+of groups of three taps without a span limit, and it is built without a balance
+step. In release 1.2 its sinks spread over 0.597 ns at ss, with the one-flip-flop
+leaves beside the north pins earliest and the leaves of the east group latest.
+Release 1.3's ECO times every ring sink at ss on the routed parasitics and puts a
+clkbuf_2 ahead of the highest tree cell whose sinks all arrive more than 0.45 ns
+before the latest sink. One clkbuf_2 adds 0.19 to 0.21 ns there at ss, the
+smallest step of the kit's clock cells, and the latest branch is never padded.
+
 6. Resets and modes
 ===================
 
@@ -251,8 +262,11 @@ with no exception. The drain word is launched from clk_main registers only on an
 edge that coincides with a clk_rd edge and held for two cycles, so a two-cycle setup
 multicycle stands on it, and an assertion in the drain fails any run in which a
 launch register changes on another edge. rd_ready enters clk_rd flip-flops only,
-and the drain core reads clk_rd registers back in one cycle. The ring's held words
-are qualified by synchronized strobes, and the resets enter reset synchronizers.
+and the drain core reads clk_rd registers back in one cycle. The status levels
+(main domain running, clear sweep busy, acquisition active and drain busy) leave
+main-domain registers and enter two-stage synchronizers on the ring clock. The
+ring's held words are qualified by synchronized strobes, and the resets enter
+reset synchronizers.
 
 8. Floorplan
 ============

@@ -10,17 +10,19 @@ set_thread_count $thread_count
 # the database is saved, and the Makefile runs this script again in a new
 # session. In run 05, routing again in the stopped session stalled at 1,932
 # violations, and at 3,955 in a trial on the same database.
-set input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "7_eco_placed"}]
+set input  [expr {[info exists ::env(ECO_ROUTE_INPUT)]  ? $::env(ECO_ROUTE_INPUT)  : "7_eco_placed"}]
+set output [expr {[info exists ::env(ECO_ROUTE_OUTPUT)] ? $::env(ECO_ROUTE_OUTPUT) : "7_eco"}]
 read_db      $build_dir/$input.odb
 read_liberty $lib_slow
 read_liberty $sram_lib_runtime
 set block [ord::get_db_block]
 
 # ==============================================================================
-# Detailed routing
+# Detailed routing and antennas
 # ==============================================================================
+source flow/route_antennas.tcl
 utl::teeStringBegin
-set stopped [catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1} message]
+set stopped [catch {route_with_antennas eco_route $report_dir/${output}_drc.rpt $report_dir/${output}_antennas.rpt} message]
 set route_log [utl::teeStringEnd]
 
 if {$stopped} {
@@ -45,28 +47,9 @@ if {$stopped} {
         }
         puts "eco_route: stopped at $pin_name, its cell's nets lose their wires"
     }
-    write_db $build_dir/7_eco_retry.odb
+    write_db $build_dir/${output}_retry.odb
     puts "eco_route: retry"
     exit 3
 }
 
-# ==============================================================================
-# Antennas
-# ==============================================================================
-
-# Diodes where the new routes break the antenna rules, then those nets again
-for {set round 0} {$round < 3} {incr round} {
-    set antenna_nets [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
-    if {![string is integer -strict $antenna_nets]} {
-        error "check_antennas returned '$antenna_nets', not a count"
-    }
-    puts "eco_route: antenna round $round, $antenna_nets nets"
-    if {$antenna_nets == 0} break
-    remove_fillers
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
-}
-
-write_db $build_dir/7_eco.odb
+write_db $build_dir/$output.odb

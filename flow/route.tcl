@@ -77,23 +77,8 @@ check_placement -verbose
 # ==============================================================================
 # Detailed routing
 # ==============================================================================
-detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
-
-# Diodes where the detailed routes still break the antenna rules, which
-# global routing only estimates, then the changed nets are routed again
-for {set round 0} {$round < 3} {incr round} {
-    set antenna_nets [check_antennas -report_file $report_dir/6_route_antennas.rpt]
-    if {![string is integer -strict $antenna_nets]} {
-        error "check_antennas returned '$antenna_nets', not a count"
-    }
-    puts "route: antenna round $round, $antenna_nets nets"
-    if {$antenna_nets == 0} break
-    remove_fillers
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
-}
+source flow/route_antennas.tcl
+route_with_antennas route $report_dir/6_route_drc.rpt $report_dir/6_route_antennas.rpt
 
 # Timing of the routed database comes from corner_timing.tcl, in sessions
 # that extract it afresh

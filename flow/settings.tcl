@@ -197,3 +197,10 @@ set extraction_rules [dict create \
     slow    $rcx_dir/rules.openrcx.sky130A.max.calibre \
     typical $rcx_dir/rules.openrcx.sky130A.nom.calibre \
     fast    $rcx_dir/rules.openrcx.sky130A.min.calibre]
+
+# ==============================================================================
+# Functional ECO
+# ==============================================================================
+
+# Release 1.2's final database, rebuilt by make from that release's files
+set base_dir build/base/tree/build/$design_name

@@ -13,6 +13,23 @@ odb   = "build/tcspc_backend/final.odb"
 gds   = "build/tcspc_backend/final.gds"
 
 # ==============================================================================
+# Functional ECO
+# ==============================================================================
+
+# Release 1.3 is release 1.2's final database with the STATUS DRAIN_BUSY
+# change patched in. The new flip-flops are clock-tree sinks, the ring's
+# balance cells join the ring's tree, and the sweep removes the cells that
+# fed the old STATUS bit 3 cone of reply_value[3] and drive nothing now.
+[frozen]
+start  = "build/base/tree/build/tcspc_backend/final.odb"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_frame_control.drain_status_reg", "u_register_ring.u_sync_drain_busy.stage_1_reg",
+          "u_register_ring.u_sync_drain_busy.data_out_reg", "clock_ring_balance_*",
+          "_73467_", "_73468_", "_73469_", "_73470_", "_73471_", "_73473_", "_73474_",
+          "place4218", "hold7760", "hold8139"]
+reason = "the three new flip-flops join the clk_main and ring trees as sinks, the ring's balance cells pad its early branches, and the ten cells of the old reply_value[3] cone are left without a load by the change and swept"
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 [[mode]]
@@ -116,7 +133,7 @@ reason = "reset state of one domain, seen by the other through a two-stage synch
 [[crossing]]
 scheme = "synchroniser"
 from   = ["g_lane[*].u_lane.snap_acknowledge_reg", "g_lane[*].u_node.snap_request_reg",
-          "u_frame_control.acquisition_active_reg", "u_register_ring.config_update_reg",
+          "u_frame_control.acquisition_active_reg", "u_frame_control.drain_status_reg", "u_register_ring.config_update_reg",
           "u_register_ring.main_request_reg", "u_ring_bridge.clear_busy_status_reg",
           "u_ring_bridge.main_acknowledge_reg"]
 reason = "four-phase request and acknowledge levels, the configuration update toggle and status levels, each into a two-stage synchronizer"
