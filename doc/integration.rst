@@ -172,6 +172,24 @@ mode.
 The longest chain has 506 flip-flops, so a load and unload takes 506 shift cycles,
 or 25.3 us at 20 MHz.
 
+Release 1.3's ECO adds three scan flip-flops, each in the chain of the nearest
+flip-flop on its own clock and just ahead of it. The table below gives the two
+chains that change in run 16, traced in the same way. The scan-flush simulation
+shifted all 7,995 flip-flops intact in 1,080 cycles, and the other chains are as
+in run 15.
+
+.. table:: Scan chains changed by release 1.3's ECO (run 16)
+
+   =====  ======  ======  ======  ===================================================
+   Chain  Domain  Run 15  Run 16  Flip-flops added
+   =====  ======  ======  ======  ===================================================
+   10     ring    506     508     u_register_ring.u_sync_drain_busy stage_1 and data_out
+   13     main    497     498     u_frame_control.drain_status_reg
+   =====  ======  ======  ======  ===================================================
+
+With the ECO the longest chain has 508 flip-flops, so a load and unload takes 508
+shift cycles, or 25.4 us at 20 MHz.
+
 6. Supplies
 ===========
 

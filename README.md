@@ -20,21 +20,40 @@ and the lanes, serializers and correction pipelines in the south band.
 
 ## State
 
+Release 1.3 is release 1.2 plus one functional ECO: STATUS bit 3, DRAIN_BUSY,
+which reads 1 while a drain is in progress (interface specification, sections 6.1
+and 8.2, and change CR-1 of the design review). The change is patched into
+release 1.2's final database, which `make base` rebuilds from commit ff99d2d, so
+that every cell of release 1.2 keeps its place and its wiring except where the
+patch connects. The ECO also balances the ring's clock tree, which took the
+clk_cfg skew from 0.597 ns to 0.444 ns at ss.
+
+Release 1.3's flow ran once, as run 16, in the working repository with the files
+of commit 0a0c0d4 from an empty build folder, with twelve threads. Its sign-off
+command passed 29 checks and failed two, `SIGNOFF FAIL` on frozen and record,
+and the own checks of `make signoff` ended with `signoff checks: 6 passed, 2
+failed`, the sign-off step and the floorplan check. Commit 66c382b mends both
+that belong to the project: the frozen configuration now excepts the three ring
+tree cells that the balance buffers drive (`signoff run --only frozen` on run
+16's build then passed), and the floorplan check reads the base's floorplan
+database (it then passed on run 16's final database). The record check fails
+because runs/signoff.csv still holds release 1.2's figures, and the release run
+writes it anew. runs/16_drain_busy_eco.rst records run 16. The release run of release
+1.3, `SIGNOFF_RECORD=1 make signoff` of the release commit in a fresh clone from
+an empty build folder followed by `signoff run --release` and `make views`, has
+not run yet, so release 1.3 is not released. The timing summary and the
+integration notes still give release 1.2's figures, apart from the integration
+notes' scan chains, which give run 16's.
+
 Release 1.2 is commit ff99d2d, built by run 15: `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of that commit, from an empty build folder, with twelve threads.
-Its sign-off command ended with `SIGNOFF PASS` on all 29 of its checks, and the
-own checks of `make signoff` ended with `signoff checks: 8 passed, 0 failed`, so
-every target of the specification that the project checks is met on release 1.2.
-`signoff run signoff/tcspc_backend.toml --release` on the same build ended with
-`SIGNOFF PASS tcspc_backend: 30 passed`, its record check among them, and
-`make views` built every view on the same build and passed its checks. The
-README's figures, the timing summary and the integration notes come from run 15,
-and runs/15_release_1_2.rst records it.
-
-Run 15 repeats runs 13 and 14 exactly. Its routed database equals run 13's, and
-its final netlist and DEF equal run 14's, byte for byte. Runs 13 and 14 hold the
-causes and fixes behind this layout (runs/13_clock_rows.rst and
-runs/14_ring_clock_root.rst).
+Its sign-off command ended with `SIGNOFF PASS` on all 29 of its checks, its own
+checks with `signoff checks: 8 passed, 0 failed`, and `signoff run --release` on
+the same build with `SIGNOFF PASS tcspc_backend: 30 passed`. runs/15_release_1_2.rst
+records it. Release 1.2 stays buildable in two ways: `git checkout ff99d2d` and
+`make signoff` build it whole, and `make base` in any later commit rebuilds its
+final database under `build/base/tree/` from that commit's files, with twelve
+threads, and checks its final netlist and DEF against run 15's.
 
 Release 1.1 is commit 2cd10cf (run 12), with `SIGNOFF PASS` from the sign-off
 command, also with `--release`. It misses the clk_main insertion cap (3.254 ns at
@@ -44,70 +63,79 @@ clocks and electrical.
 
 ## Targets and results
 
-The table below holds the specification's targets against release 1.1 (run 12)
-and release 1.2 (run 15). The sign-off figures come from the sign-off command,
-the clock figures from scripts/clock_report.tcl in the same run on the sign-off
-parasitics. Figures that rest on the SRAM's typical-only Liberty view are
-estimates. The result column judges run 15.
+The table below holds the specification's targets against release 1.2 (run 15)
+and against release 1.3's flow as it ran in run 16, on the files of commit
+0a0c0d4. The sign-off figures come from the sign-off command, the clock figures
+from scripts/clock_report.tcl in the same run on the sign-off parasitics. Figures
+that rest on the SRAM's typical-only Liberty view are estimates. The result
+column judges run 16, which is not a release run.
 
-| Target | Specification | Run 12 (release 1.1) | Run 15 (release 1.2) | Result |
+| Target | Specification | Run 15 (release 1.2) | Run 16 (release 1.3 flow) | Result |
 |---|---|---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.521 ns func, +6.691 ns shift | +2.617 ns func, +6.699 ns shift | met |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.014 ns at ff in func, +0.051 ns in shift | +0.032 ns at ff in func, +0.043 ns in shift | met |
-| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.373 ns in shift, 0.221 ns for clk_main in func | 1.176 ns in shift, 0.197 ns for clk_main in func | met |
-| slew and load | 1.0 ns and the cells' and SRAM's load limits | 0.827 ns, SRAM outputs within 22.9 fF of 27.56 | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | met |
-| clock-pin slew at typical | <= 150 ps | 133.0 ps | 133.8 ps | met |
-| insertion delay, clk_main sinks | <= 3.0 ns | 3.254 ns at ss | 2.919 ns at ss | met |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 3.146, clk_rd 3.050, lane_clk 3.126, rd_clk 3.438 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.313 ns | met |
-| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.542, clk_adc 0.322, clk_rd 0.087 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.597 ns, crossings 0.294 ns | met |
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.617 ns func, +6.699 ns shift | +2.595 ns func, +6.698 ns shift | met |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.032 ns at ff in func, +0.043 ns in shift | +0.103 ns at ff in func, +0.101 ns in shift | met |
+| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.176 ns in shift, 0.197 ns for clk_main in func | 1.172 ns in shift, 0.197 ns for clk_main in func | met |
+| slew and load | 1.0 ns and the cells' and SRAM's load limits | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | met |
+| clock-pin slew at typical | <= 150 ps | 133.8 ps | 133.8 ps | met |
+| insertion delay, clk_main sinks | <= 3.0 ns | 2.919 ns at ss | 2.919 ns at ss | met |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.313 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.314 ns | met |
+| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.597 ns, crossings 0.294 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.444 ns, crossings 0.295 ns | met |
 | throughput | 4 events per cycle | 4.0 | 4.0 | met |
-| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 55,848 placed | 46,634 synthesized, 55,440 placed | met |
-| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | met |
+| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 55,440 placed | 46,688 synthesized, 55,535 placed | met |
+| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | unchanged | met |
 | signal layers | met1 to met4 | no signal wire on met5 | no signal wire on met5 | met |
-| static drop per rail | <= 3% | 0.05% | 0.055% (estimate, fed over every met5 strap) | met |
-| power at the workload | none | 148.0 mW | 141.7 mW (estimate, typical-only SRAM view) | |
-| DRC, LVS and antennas | clean | clean | 0 markers, LVS matched, no antenna net | met |
+| static drop per rail | <= 3% | 0.055% (estimate, fed over every met5 strap) | 0.055% (estimate) | met |
+| power at the workload | none | 141.7 mW (estimate, typical-only SRAM view) | 141.7 mW (estimate) | |
+| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | 0 markers, LVS matched, no antenna net | met |
 
 ## Status
 
-Run 15's sign-off command passed all 29 of its checks, among them bench,
-gate-level simulation, coverage (98.4% of lines, 98.2% of branches), mutants (27
-of 30, 19 of 20), equivalence, crossings, slack, clocks, electrical, routing,
-antenna, DRC, LVS, power and static drop. The project's own checks passed: the
-clock reports in both modes at both corners, the arrival summary, the
-divider-phase, four-state and scan-flush simulations on the final netlist and the
-floorplan check. `make views` built every view on run 15 and passed its checks.
-doc/timing.rst gives the slack of every clock and crossing of run 15.
+Run 16's sign-off command passed every check but frozen and record, among them
+bench (twelve runs, the new drain_status run with them), gate-level simulation,
+coverage (98.4% of lines, 98.2% of branches), mutants (27 of 30, 19 of 20),
+equivalence of the final netlist with the new synthesized netlist, RTL
+equivalence, crossings, slack, clocks, electrical, routing, antenna, DRC, LVS,
+power and static drop. The clock reports passed in both modes at both corners,
+and the divider-phase, four-state and scan-flush simulations passed on its final
+netlist. doc/timing.rst still gives the slack of every clock and crossing of
+run 15.
 
-Run 13 added a third clock row along the channel between the page B and page A
-rows, where the bank logic lies, and made the tree's balance stop 0.30 ns before
-the latest unpadded branch, so that only the ECO's trim on the routed tree
-balances the last step. The clk_main insertion delay fell from 3.254 ns to
-2.919 ns. With the clk_main tree earlier, the ring's flip-flops, which shift on
-clk_main through the ring's own tree, came to lag the mean register arrival by
-1.58 ns in shift. Run 14's ECO turns the ring's clock root into an inverter behind
-an inverter beside the ring's clock mux, which took that lag to 1.18 ns.
+The ECO patched 3 flip-flops and 64 cone cells into release 1.2's final
+database, swept 10 cells that the change left without load, and placed every
+new cell in the fill, so that no cell of release 1.2 moved. Repair on the
+extracted patch, one mode and corner a session, added 31 hold buffers, which
+took hold at ff from +0.032 ns to +0.103 ns in func and from +0.043 ns to
++0.101 ns in shift, and the ring's balance added three clkbuf_2 ahead of its
+early branches.
 
-The RTL is frozen at commit 20af8dc. Synthesis at rate-counter width 12 gives
-366,967 um2 of cells, 417,311 um2 after scan replacement, and 2,845,385 um2 of
-macros. At 46% utilization and 1.5:1 that gives a core of 3,261.86 x 2,176.00 um.
+The RTL of release 1.2 is that of commit 20af8dc. Release 1.3 changes
+frame_control, drain, register_ring and the top level for STATUS bit 3 (commit
+616bad5) and nothing else. Synthesis at rate-counter width 12 gives
+366,967 um2 of cells for release 1.2, 417,311 um2 after scan replacement, and
+2,845,385 um2 of macros. At 46% utilization and 1.5:1 that gives a core of
+3,261.86 x 2,176.00 um, which release 1.3 keeps.
 
 The open items follow in order of work.
 
-1. The narrow margins of release 1.2. The clk_cfg skew is 0.597 ns against 0.6.
-   Its cause is traced in run 15's record: the ring's tree has no balance step,
-   its latest flip-flops hang on a group whose taps lie up to 1,000 um apart at
-   the east end of the south band, and its earliest on one-flip-flop leaves beside
-   the ring's north pins. The fix it points to, a balance of the ring's branches
-   in the ECO's clock trim on the routed parasitics, is not built. The clk_main
-   insertion delay keeps 0.08 ns under its cap and the rd_clk pin 0.19 ns, and
-   hold at ff is +0.032 ns in func and +0.043 ns in shift.
-2. The timing views relate the lane and readout ports to clk_main, since the model
+1. The release run of release 1.3: `SIGNOFF_RECORD=1 make signoff` of the
+   release commit in a fresh clone from an empty build folder (about four hours
+   with twelve threads, two and a quarter of them for the base), then
+   `signoff run --release`, `make views`, `make timing_summary` and the layout
+   picture from that run, and the integration notes' figures from it.
+2. The ECO's routing stops on reset pins of lane 15 without access points
+   (DRT-1231), on cells that the patch does not touch, three times in run 16, and
+   each stop costs a session of pin access. The ring's balance margin to the aim
+   of 0.50 ns rests on one run (0.444 ns), and the rd_clk pin and the clk_main to
+   clk_adc crossing skew came 1 ps later than release 1.2's. The clk_main
+   insertion delay keeps 0.08 ns under its cap and the rd_clk pin 0.19 ns.
+3. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views.
-3. The ECO repairs hold at ss in the functional mode only, and reports hold at ff.
-   The antenna repair loop is written twice, in flow/route.tcl and
-   flow/eco_route.tcl.
+4. The drain_status run cannot tell a drain status register one clk_main cycle
+   late, which the specification's window allows, so three hand-made mutants of
+   it pass. The block of layer resistance and wire settings is written out in
+   each of cts.tcl, eco.tcl, hold.tcl, route.tcl and patch_repair.tcl, and
+   patch.tcl repeats its nearest-cell search for the clock and the reset.
 
 ## Tools
 
@@ -131,7 +159,9 @@ database and the scan flush through all 16 chains, and ends with a line
 
 The flow runs one stage per database under `build/tcspc_backend/`:
 
-    make synth floorplan pdn place cts route eco finish   # stages, THREADS=8 by default
+    make base                                             # release 1.2's final database, rebuilt from commit ff99d2d
+    make synth patch repair finish                        # release 1.3: the new RTL patched into that base
+    make synth floorplan pdn place cts route eco          # the stages of a layout from scratch, THREADS=8 by default
     make signoff                                          # full sign-off and own checks, hours
     SIGNOFF_RECORD=1 make signoff                         # the same, writing runs/signoff.csv
     make views                                            # hand-off views and their checks
@@ -179,7 +209,7 @@ The folders are listed below.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `tcspc_backend` |
 | model/ | reference model and the SRAM simulation model |
-| tb/ | self-checking testbench, eleven runs |
+| tb/ | self-checking testbench, twelve runs |
 | tests/ | own simulations: divider phase, four-state reset, scan flush |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
