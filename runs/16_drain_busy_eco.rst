@@ -253,8 +253,12 @@ Run 16 is not the release run. It ran in the working repository, whose build
 folder had only the base and its own stages, and not in a fresh clone of a
 release commit. Its sign-off verdict is FAIL on frozen and record, and the
 frozen item is mended only by a configuration change checked with ``--only
-frozen``. Neither ``signoff run --release`` nor ``make views`` ran on it, and the
-timing summary was not regenerated.
+frozen``. ``signoff run --release`` did not run on it, and the timing summary was
+not regenerated. ``make views`` ran on its build with three threads after the
+own checks, from 19:30 to 19:42, and passed its checks: each corner's timing
+model agreed with the netlist and SPEF timing of the same ports, exactly on
+setup and hold and within 0.0749 ns (ss), 0.0464 ns (tt) and 0.0341 ns (ff) on
+outputs, as release 1.2's did, and the model shifted by 0.3 ns failed.
 
 The ECO's detailed routing stopped three times on reset pins of lane 15 without
 access points (DRT-1231), each time on a cell the patch did not touch, and each

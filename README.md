@@ -97,8 +97,8 @@ equivalence of the final netlist with the new synthesized netlist, RTL
 equivalence, crossings, slack, clocks, electrical, routing, antenna, DRC, LVS,
 power and static drop. The clock reports passed in both modes at both corners,
 and the divider-phase, four-state and scan-flush simulations passed on its final
-netlist. doc/timing.rst still gives the slack of every clock and crossing of
-run 15.
+netlist. `make views` built every view on run 16's build and passed its checks.
+doc/timing.rst still gives the slack of every clock and crossing of run 15.
 
 The ECO patched 3 flip-flops and 64 cone cells into release 1.2's final
 database, swept 10 cells that the change left without load, and placed every
@@ -120,8 +120,8 @@ The open items follow in order of work.
 1. The release run of release 1.3: `SIGNOFF_RECORD=1 make signoff` of the
    release commit in a fresh clone from an empty build folder (about four hours
    with twelve threads, two and a quarter of them for the base), then
-   `signoff run --release`, `make views`, `make timing_summary` and the layout
-   picture from that run, and the integration notes' figures from it.
+   `signoff run --release`, `make views`, `make timing_summary`, the layout
+   picture and the integration notes' figures from that run.
 2. The ECO's routing stops on reset pins of lane 15 without access points
    (DRT-1231), on cells that the patch does not touch, three times in run 16, and
    each stop costs a session of pin access. The ring's balance margin to the aim
