@@ -243,8 +243,8 @@ $(BUILD)/9_patch.odb: $(STAMPS)/patch.hash
 	$(call route_eco,9_patch_placed,9_patch,9_patch_route)
 
 REPAIR_INPUTS := $(BUILD)/9_patch.odb flow/patch_repair.tcl flow/ring_balance.tcl flow/patch_place.tcl \
-                 flow/report_timing.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/extract.tcl \
-                 flow/corner_timing.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS)
+                 flow/eco_route.tcl flow/route_antennas.tcl flow/extract.tcl flow/corner_timing.tcl \
+                 flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS)
 REPAIR_ROUNDS := func:slow func:fast shift:slow shift:fast
 
 $(STAMPS)/repair.hash: $(REPAIR_INPUTS) FORCE

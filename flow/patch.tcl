@@ -278,20 +278,34 @@ foreach entry $patch_references {
     lassign $entry name pin peers
     dict set references $name $pin $peers
 }
+
+# Nearest of the named cells on which each of the pins has a net
+proc nearest_cell {names pins x y} {
+    set nearest ""
+    foreach name $names {
+        set cell [lookup_inst $name]
+        if {$cell eq "NULL"} continue
+        set connected 1
+        foreach pin $pins {
+            if {[$cell findITerm $pin] eq "NULL" || [[$cell findITerm $pin] getNet] eq "NULL"} {
+                set connected 0
+            }
+        }
+        if {!$connected} continue
+        lassign [cell_center $cell] cell_x cell_y
+        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $cell]
+        }
+    }
+    return $nearest
+}
+
 foreach entry $patch_added {
     set name [lindex $entry 0]
     set inst [dict get $new_cells $name]
     lassign [cell_center $inst] x y
-    set nearest ""
-    foreach peer_name [dict get $references $name CLK] {
-        set peer [lookup_inst $peer_name]
-        if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL"} continue
-        lassign [cell_center $peer] peer_x peer_y
-        set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $peer]
-        }
-    }
+    set nearest [nearest_cell [dict get $references $name CLK] {CLK SCD} $x $y]
     if {$nearest eq ""} {
         error "patch: no flop on the clock of $name"
     }
@@ -306,16 +320,7 @@ foreach entry $patch_added {
         if {![dict exists $references $name $pin]} {
             error "patch: no reference for $name/$pin"
         }
-        set best ""
-        foreach other_name [dict get $references $name $pin] {
-            set other [lookup_inst $other_name]
-            if {$other eq "NULL" || [$other findITerm $pin] eq "NULL" || [[$other findITerm $pin] getNet] eq "NULL"} continue
-            lassign [cell_center $other] other_x other_y
-            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $other]
-            }
-        }
+        set best [nearest_cell [dict get $references $name $pin] [list $pin] $x $y]
         if {$best eq ""} {
             error "patch: no placed cell shares $name/$pin"
         }

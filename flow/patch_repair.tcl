@@ -42,7 +42,6 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-source flow/report_timing.tcl
 proc slack_line {} {
     return [format "setup %.3f ns, hold %.3f ns" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -134,8 +134,7 @@ The open items follow in order of work.
 4. The drain_status run cannot tell a drain status register one clk_main cycle
    late, which the specification's window allows, so three hand-made mutants of
    it pass. The block of layer resistance and wire settings is written out in
-   each of cts.tcl, eco.tcl, hold.tcl, route.tcl and patch_repair.tcl, and
-   patch.tcl repeats its nearest-cell search for the clock and the reset.
+   each of cts.tcl, eco.tcl, hold.tcl, route.tcl and patch_repair.tcl.
 
 ## Tools
 
