@@ -167,7 +167,9 @@ The flow runs one stage per database under `build/tcspc_backend/`:
     make release                                          # make signoff, then make views
     make timing_summary RUN=NN RUN_COMMIT=HASH RUN_DATE=YYYY-MM-DD   # doc/timing.rst
 
-A stage is rebuilt when the content of its inputs changes. `build/` is a working
+`make base` takes release 1.2's files from the repository's history with `git
+archive`, so it needs a clone, not an export of one commit. A stage is rebuilt
+when the content of its inputs changes. `build/` is a working
 folder and is never committed. `make signoff` builds the GDS, runs the sign-off
 command with every check, then the project's own checks: the clock report in
 both modes at both corners, the clock arrival check, the divider-phase,
