@@ -14,13 +14,14 @@ block takes one main clock, one asynchronous ring clock and two asynchronous
 resets, and forwards two divided clocks to its neighbours. The ports and their
 budgets are those of the interface specification, section 2.
 
-The figures of this document come from run 15, ``make signoff`` in a fresh clone
-of commit ff99d2d from an empty build folder, whose sign-off verdict was PASS and
-whose own checks all passed, and from ``make views`` on the same build. Run 15 is
-release 1.2. Its final netlist and DEF equal those of run 14, the run of commit
-3bb4022 on run 13's routed build, byte for byte. The README gives the targets
-against run 15, and the timing summary gives its timing by clock and crossing.
-Release 1.1 (run 12) has the same pins and scan chains.
+The figures of this document come from run 17, ``make signoff`` in a fresh clone
+of commit 5e0bdc1 from an empty build folder, whose sign-off verdict was PASS and
+whose own checks all passed, and from ``make views`` on the same build. Run 17 is
+release 1.3, which is release 1.2 (run 15) with one functional change, STATUS
+bit 3, patched into release 1.2's final database. The patch moved no cell and no
+pin of release 1.2, so the outline, the pins and the supply straps are release
+1.2's. The README gives the targets against runs 15 and 17, and the timing
+summary gives run 17's timing by clock and crossing.
 
 2. Pins
 =======
@@ -30,10 +31,12 @@ pins on met2 and vertical edges on met3, so that a pin is reached on the layer o
 its track. Every pin is a single shape at the outline. A met2 pin is 0.14 um wide
 and 0.48 to 0.49 um deep, and a met3 pin is 0.30 um wide and 0.80 um deep.
 
-The table below gives the pins of run 15's abstract by edge, with the span of
-their centres along the edge, measured from the south-west corner of the outline.
+The table below gives the pins of the abstract by edge, with the span of their
+centres along the edge, measured from the south-west corner of the outline. They
+are release 1.2's, which run 17 keeps, as the sign-off command's frozen check of
+pins and pin order found.
 
-.. table:: Pins by edge and layer (run 15)
+.. table:: Pins by edge and layer (runs 15 and 17)
 
    ======  ======  =====  ======================================  ======================
    Edge    Layer   Pins   Ports                                   Span of centres (um)
@@ -84,13 +87,13 @@ The chip's clock tree must therefore deliver clk_main to this block's pin with t
 same latency as to its neighbours' pins, and the neighbours must allow for this
 block's own insertion delay where they time against the forwarded clocks.
 
-The table below gives run 15's latency from the clk_main pin, from
+The table below gives run 17's latency from the clk_main pin, from
 scripts/clock_report.tcl on sign-off's SPEF in the functional mode. The range is
 the early arrival of the earliest sink to the late arrival of the latest, and the
 mean is the mean late arrival of the clk_main flops, from which the port budgets
 count.
 
-.. table:: Insertion delay from the clk_main pin (run 15)
+.. table:: Insertion delay from the clk_main pin (run 17)
 
    ==========================  =========================  =========================  =======
    Sinks                       ss range (ns)              ff range (ns)              Cap
@@ -100,11 +103,11 @@ count.
    clk_adc flops               2.186 to 2.797             0.850 to 1.096             3.5
    clk_rd flops                2.417 to 2.780             0.939 to 1.081             3.5
    lane_clk pin                2.914 to 3.226             1.081 to 1.197             3.5
-   rd_clk pin                  2.989 to 3.313             1.156 to 1.281             3.5
-   clk_cfg flops (own pin)     3.049 to 3.970             1.121 to 1.479             none
+   rd_clk pin                  2.990 to 3.314             1.156 to 1.282             3.5
+   clk_cfg flops (own pin)     3.185 to 3.967             1.177 to 1.477             none
    ==========================  =========================  =========================  =======
 
-Run 15 meets every cap at both corners. At ss the clk_main cap keeps 0.08 ns, at
+Run 17 meets every cap at both corners. At ss the clk_main cap keeps 0.08 ns, at
 a free flip-flop in the bank channel, and the rd_clk pin keeps 0.19 ns.
 
 The forwarded clocks leave the block at 3.23 ns (lane_clk) and 3.31 ns (rd_clk)
@@ -134,7 +137,7 @@ their minimum lengths, which are the interface specification's (section 9).
 At power-up both resets are asserted while both clocks run, for at least the
 lengths above after the clocks are stable, and they may be released in either
 order. The divided clocks and the forwarded clocks stay low during the main reset
-and restart in the same phase after every release. In run 15's divider-phase
+and restart in the same phase after every release. In run 17's divider-phase
 simulation on the final netlist they restarted 5 clk_main cycles after each
 release of rst_main_n, after resets of 32 to 101 cycles and after scan. The first
 ring packet may start 4 clk_cfg cycles after rst_cfg_n is released, and the first
@@ -151,44 +154,40 @@ because every chain shifts on the one clock. scan_out is 0 whenever scan_en is 0
 clk_cfg is not used in test mode, and both resets are held inactive by the tester.
 In operation test_mode and scan_en are 0.
 
-The table below gives run 15's chains, traced from the final netlist by the
-scan-flush simulation, which shifted all 7,992 flip-flops intact in 1,076 cycles.
+The table below gives run 17's chains, traced from the final netlist by the
+scan-flush simulation, which shifted all 7,995 flip-flops intact in 1,080 cycles.
 A chain marked ring holds the ring's flip-flops, which shift on clk_main in test
 mode.
 
-.. table:: Scan chains (run 15)
+.. table:: Scan chains (run 17)
 
    =====  ======  =====  =====  ======  =====  =====  ======  =====
    Chain  Domain  Flops  Chain  Domain  Flops  Chain  Domain  Flops
    =====  ======  =====  =====  ======  =====  =====  ======  =====
    0      main    497    6      ring    505    12     main    498
-   1      main    498    7      main    497    13     main    497
+   1      main    498    7      main    497    13     main    498
    2      main    497    8      main    498    14     main    498
    3      ring    505    9      main    498    15     main    498
-   4      main    498    10     ring    506
+   4      main    498    10     ring    508
    5      ring    505    11     main    497
    =====  ======  =====  =====  ======  =====  =====  ======  =====
 
-The longest chain has 506 flip-flops, so a load and unload takes 506 shift cycles,
-or 25.3 us at 20 MHz.
+The longest chain has 508 flip-flops, so a load and unload takes 508 shift cycles,
+or 25.4 us at 20 MHz.
 
-Release 1.3's ECO adds three scan flip-flops, each in the chain of the nearest
+Release 1.3's ECO added three scan flip-flops, each in the chain of the nearest
 flip-flop on its own clock and just ahead of it. The table below gives the two
-chains that change in run 16, traced in the same way. The scan-flush simulation
-shifted all 7,995 flip-flops intact in 1,080 cycles, and the other chains are as
-in run 15.
+chains that differ from release 1.2's (run 15), whose scan flush shifted 7,992
+flip-flops in 1,076 cycles. The other fourteen chains are as in release 1.2.
 
-.. table:: Scan chains changed by release 1.3's ECO (run 16)
+.. table:: Scan chains changed by release 1.3's ECO
 
    =====  ======  ======  ======  ===================================================
-   Chain  Domain  Run 15  Run 16  Flip-flops added
+   Chain  Domain  Run 15  Run 17  Flip-flops added
    =====  ======  ======  ======  ===================================================
    10     ring    506     508     u_register_ring.u_sync_drain_busy stage_1 and data_out
    13     main    497     498     u_frame_control.drain_status_reg
    =====  ======  ======  ======  ===================================================
-
-With the ECO the longest chain has 508 flip-flops, so a load and unload takes 508
-shift cycles, or 25.4 us at 20 MHz.
 
 6. Supplies
 ===========
@@ -200,7 +199,7 @@ and, through met4 straps between the macros, the cells' met1 rails. The drop
 figures below assume that the chip grid feeds every strap on met5.
 
 The specification limits the static drop to 3% per rail and assumes 6 mW for
-each SRAM macro. Run 15's sign-off analysis fed each rail over all 80 of its met5
+each SRAM macro. Run 17's sign-off analysis fed each rail over all 80 of its met5
 strap pins as ideal supplies and took each macro's power from its typical Liberty
 view at the workload, 10.4 mW, which is above the 6 mW assumed. It found a drop
 of 0.051% (0.914 mV) on VGND, at a histogram macro of the east column, and of

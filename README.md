@@ -14,36 +14,30 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 15 (release 1.2): the eight histogram
+The picture shows the routed layout of run 17 (release 1.3): the eight histogram
 pages in four quadrant columns at the north, the two gain macros in the gain row,
 and the lanes, serializers and correction pipelines in the south band.
 
 ## State
 
-Release 1.3 is release 1.2 plus one functional ECO: STATUS bit 3, DRAIN_BUSY,
-which reads 1 while a drain is in progress (interface specification, sections 6.1
-and 8.2, and change CR-1 of the design review). The change is patched into
-release 1.2's final database, which `make base` rebuilds from commit ff99d2d, so
-that every cell of release 1.2 keeps its place and its wiring except where the
-patch connects. The ECO also balances the ring's clock tree, which took the
-clk_cfg skew from 0.597 ns to 0.444 ns at ss.
+Release 1.3 is commit 5e0bdc1, release 1.2 plus one functional ECO: STATUS bit
+3, DRAIN_BUSY, which reads 1 while a drain is in progress (interface
+specification, sections 6.1 and 8.2, and change CR-1 of the design review). The
+change is patched into release 1.2's final database, which `make base` rebuilds
+from commit ff99d2d, so that every cell of release 1.2 keeps its place and its
+wiring except where the patch connects. The ECO also balances the ring's clock
+tree, which took the clk_cfg skew from 0.597 ns to 0.444 ns at ss.
 
-Release 1.3's flow ran once, as run 16, in the working repository with the files
-of commit 0a0c0d4 from an empty build folder, with twelve threads. Its sign-off
-command passed 29 checks and failed two, `SIGNOFF FAIL` on frozen and record,
-and the own checks of `make signoff` ended with `signoff checks: 6 passed, 2
-failed`, the sign-off step and the floorplan check. Commit 66c382b mends both
-that belong to the project: the frozen configuration now excepts the three ring
-tree cells that the balance buffers drive (`signoff run --only frozen` on run
-16's build then passed), and the floorplan check reads the base's floorplan
-database (it then passed on run 16's final database). The record check fails
-because runs/signoff.csv still holds release 1.2's figures, and the release run
-writes it anew. runs/16_drain_busy_eco.rst records run 16. The release run of release
-1.3, `SIGNOFF_RECORD=1 make signoff` of the release commit in a fresh clone from
-an empty build folder followed by `signoff run --release` and `make views`, has
-not run yet, so release 1.3 is not released. The timing summary and the
-integration notes still give release 1.2's figures, apart from the integration
-notes' scan chains, which give run 16's.
+Release 1.3 was built by run 17: `SIGNOFF_RECORD=1 make signoff` in a fresh clone
+of commit 5e0bdc1, from an empty build folder, with twelve threads, which built
+the base and the ECO in one run. Its sign-off command ended with `SIGNOFF PASS`
+on 30 checks, frozen among them, its own checks with `signoff checks: 8
+passed, 0 failed`. `signoff run --release` on the same build was still running
+when this was written. `make views` on the same build passed its checks, and
+doc/timing.rst is generated from run 17. runs/17_release_1_3.rst records it.
+Run 16 was the same flow's first run, in the working repository, and
+runs/16_drain_busy_eco.rst gives the causes behind each step of the ECO. Run
+17's databases equal run 16's byte for byte.
 
 Release 1.2 is commit ff99d2d, built by run 15: `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of that commit, from an empty build folder, with twelve threads.
@@ -63,14 +57,13 @@ clocks and electrical.
 
 ## Targets and results
 
-The table below holds the specification's targets against release 1.2 (run 15)
-and against release 1.3's flow as it ran in run 16, on the files of commit
-0a0c0d4. The sign-off figures come from the sign-off command, the clock figures
-from scripts/clock_report.tcl in the same run on the sign-off parasitics. Figures
-that rest on the SRAM's typical-only Liberty view are estimates. The result
-column judges run 16, which is not a release run.
+The table below holds the specification's targets against release 1.2 (run 15,
+commit ff99d2d) and release 1.3 (run 17, commit 5e0bdc1). The sign-off figures
+come from the sign-off command, the clock figures from scripts/clock_report.tcl
+in the same run on the sign-off parasitics. Figures that rest on the SRAM's
+typical-only Liberty view are estimates. The result column judges run 17.
 
-| Target | Specification | Run 15 (release 1.2) | Run 16 (release 1.3 flow) | Result |
+| Target | Specification | Run 15 (release 1.2) | Run 17 (release 1.3) | Result |
 |---|---|---|---|---|
 | setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.617 ns func, +6.699 ns shift | +2.595 ns func, +6.698 ns shift | met |
 | hold at ss, tt and ff, both modes | slack >= 0 | +0.032 ns at ff in func, +0.043 ns in shift | +0.103 ns at ff in func, +0.101 ns in shift | met |
@@ -90,23 +83,25 @@ column judges run 16, which is not a release run.
 
 ## Status
 
-Run 16's sign-off command passed every check but frozen and record, among them
-bench (twelve runs, the new drain_status run with them), gate-level simulation,
-coverage (98.4% of lines, 98.2% of branches), mutants (27 of 30, 19 of 20),
-equivalence of the final netlist with the new synthesized netlist, RTL
-equivalence, crossings, slack, clocks, electrical, routing, antenna, DRC, LVS,
-power and static drop. The clock reports passed in both modes at both corners,
-and the divider-phase, four-state and scan-flush simulations passed on its final
-netlist. `make views` built every view on run 16's build and passed its checks.
-doc/timing.rst still gives the slack of every clock and crossing of run 15.
+Run 17's sign-off command passed every check, among them frozen (placement,
+pins, pin order, outline and clock tree kept from release 1.2's final database,
+with the new sinks and the ring's balance cells excepted), bench (twelve runs, the
+new drain_status run with them), gate-level simulation, coverage (98.4% of lines,
+98.2% of branches), mutants (27 of 30, 19 of 20), equivalence of the final
+netlist with the new synthesized netlist, RTL equivalence, crossings, slack,
+clocks, electrical, routing, antenna, DRC, LVS, power and static drop. The clock
+reports passed in both modes at both corners, and the divider-phase, four-state
+and scan-flush simulations and the floorplan check passed on its final netlist
+and database.
 
 The ECO patched 3 flip-flops and 64 cone cells into release 1.2's final
-database, swept 10 cells that the change left without load, and placed every
-new cell in the fill, so that no cell of release 1.2 moved. Repair on the
-extracted patch, one mode and corner a session, added 31 hold buffers, which
-took hold at ff from +0.032 ns to +0.103 ns in func and from +0.043 ns to
-+0.101 ns in shift, and the ring's balance added three clkbuf_2 ahead of its
-early branches.
+database, swept 10 cells that the change left without load, and placed every new
+cell in the fill, so that no cell of release 1.2 moved. The frozen check counted
+101 cells added, 10 removed, none resized or moved, and 420 nets rerouted.
+Repair on the extracted patch, one mode and corner a session, added 31 hold
+buffers, which took hold at ff from +0.032 ns to +0.103 ns in func and from
++0.043 ns to +0.101 ns in shift, and the ring's balance added three clkbuf_2
+ahead of its early branches.
 
 The RTL of release 1.2 is that of commit 20af8dc. Release 1.3 changes
 frame_control, drain, register_ring and the top level for STATUS bit 3 (commit
@@ -117,21 +112,17 @@ frame_control, drain, register_ring and the top level for STATUS bit 3 (commit
 
 The open items follow in order of work.
 
-1. The release run of release 1.3: `SIGNOFF_RECORD=1 make signoff` of the
-   release commit in a fresh clone from an empty build folder (about four hours
-   with twelve threads, two and a quarter of them for the base), then
-   `signoff run --release`, `make views`, `make timing_summary`, the layout
-   picture and the integration notes' figures from that run.
-2. The ECO's routing stops on reset pins of lane 15 without access points
-   (DRT-1231), on cells that the patch does not touch, three times in run 16, and
-   each stop costs a session of pin access. The ring's balance margin to the aim
-   of 0.50 ns rests on one run (0.444 ns), and the rd_clk pin and the clk_main to
-   clk_adc crossing skew came 1 ps later than release 1.2's. The clk_main
-   insertion delay keeps 0.08 ns under its cap and the rd_clk pin 0.19 ns.
-3. The timing views relate the lane and readout ports to clk_main, since the model
+1. The ECO's routing stops on reset pins of lane 15 without access points
+   (DRT-1231), on cells that the patch does not touch, three times in each
+   of runs 16 and 17, and each stop costs a session of pin access. The ring's balance
+   margin to the aim of 0.50 ns rests on one layout (0.444 ns in runs 16 and
+   17), and the rd_clk pin and the clk_main to clk_adc crossing skew came 1 ps
+   later than release 1.2's. The clk_main insertion delay keeps 0.08 ns under
+   its cap and the rd_clk pin 0.19 ns.
+2. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views.
-4. The drain_status run cannot tell a drain status register one clk_main cycle
+3. The drain_status run cannot tell a drain status register one clk_main cycle
    late, which the specification's window allows, so three hand-made mutants of
    it pass. The block of layer resistance and wire settings is written out in
    each of cts.tcl, eco.tcl, hold.tcl, route.tcl and patch_repair.tcl.
