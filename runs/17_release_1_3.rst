@@ -236,11 +236,16 @@ checked.
 The ECO's detailed routing stopped three times on reset pins of lane 15 without
 access points (DRT-1231), as in run 16, each time on a cell that the patch did
 not touch, and each stop cost a session of pin access, four to six minutes at
-twelve threads. The ring's balance chooses its pads from the routed parasitics
-before the pads are routed, and its margin to the aim of 0.50 ns (0.444 ns)
-rests on one layout, since runs 16 and 17 are the same layout. The rd_clk pin and
-the clk_main to clk_adc crossing skew are 1 ps worse than release 1.2's, and the
-clk_main cap keeps 0.08 ns and the rd_clk pin 0.19 ns.
+twelve threads. A probe outside the flow on run 17's placed patch found the two
+stopping cells, g_lane[15].u_lane.dither_history_2[2]_reg and
+g_lane[15].u_node.reply_data[2]_reg, 1,458 um and 929 um from the nearest cell
+of the patch, so the stops do not come from new cells placed beside them. Their
+cause in the router's pin access on the routed base was not traced further. The ring's
+balance chooses its pads from the routed parasitics before the pads are routed,
+and its margin to the aim of 0.50 ns (0.444 ns) rests on one layout, since runs
+16 and 17 are the same layout. The rd_clk pin and the clk_main to clk_adc
+crossing skew are 1 ps worse than release 1.2's, and the clk_main cap keeps 0.08
+ns and the rd_clk pin 0.19 ns.
 
 The 420 rerouted nets were counted by the frozen check and not listed one by one
 in this run. The bench's drain_status run cannot tell a drain status register
