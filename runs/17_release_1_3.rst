@@ -176,9 +176,21 @@ run 17's final.gds.
 4. Release verdict
 ==================
 
-``signoff run signoff/tcspc_backend.toml --release -j 3`` started on run 17's
-build from the clone of 5e0bdc1, with its own output folder, at 00:50:34, and had
-not ended when this section was written.
+``signoff run signoff/tcspc_backend.toml --release -j 3`` ran on run 17's build
+from the clone of 5e0bdc1, with its own output folder, from 00:50:34 to 02:15:27,
+beside CI for part of that time.
+
+::
+
+   PASS  frozen       6 of 6 items passed, 634 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tcspc_backend: 31 passed; not applicable: rebuilt, levels, faults
+
+With ``--release`` the record check ran as well and passed on its 19 items,
+comparing the run's figures with runs/signoff.csv as the sign-off step had
+written it. The other 30 checks gave the verdicts of the run's own sign-off step.
+Release 1.3 is therefore commit 5e0bdc1, signed off by the sign-off command with
+the release bars, with every own check passing.
 
 5. Before and after
 ===================
@@ -192,7 +204,7 @@ The table below sets every target of the specification against run 15 (release
    Item                                Limit       Run 15 (1.2)    Run 17 (1.3)
    ==================================  ==========  ==============  ==============
    sign-off verdict                                PASS            PASS
-   release verdict                                 PASS            running
+   release verdict                                 PASS            PASS
    own checks passed                               8 of 8          8 of 8
    build folder                                    empty           empty
    func setup at ss                    0           +2.617 ns       +2.595 ns

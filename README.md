@@ -32,8 +32,8 @@ Release 1.3 was built by run 17: `SIGNOFF_RECORD=1 make signoff` in a fresh clon
 of commit 5e0bdc1, from an empty build folder, with twelve threads, which built
 the base and the ECO in one run. Its sign-off command ended with `SIGNOFF PASS`
 on 30 checks, frozen among them, its own checks with `signoff checks: 8
-passed, 0 failed`. `signoff run --release` on the same build was still running
-when this was written. `make views` on the same build passed its checks, and
+passed, 0 failed`, and `signoff run --release` on the same build with `SIGNOFF
+PASS tcspc_backend: 31 passed`. `make views` on the same build passed its checks, and
 doc/timing.rst is generated from run 17. runs/17_release_1_3.rst records it.
 Run 16 was the same flow's first run, in the working repository, and
 runs/16_drain_busy_eco.rst gives the causes behind each step of the ECO. Run
