@@ -38,6 +38,7 @@ Area is the standard-cell and macro area over the core.
    15    release 1.2, fresh clone           GDS          +2.617    n/a       +0.032    0         0      48.3%
    16    DRAIN_BUSY ECO on release 1.2      GDS          +2.595    n/a       +0.101    0         0      48.3%
    17    release 1.3, fresh clone           GDS          +2.595    n/a       +0.101    0         0      48.3%
+   18    ECO clock figure trials on 17      ECO          n/a       n/a       n/a       n/a       n/a    n/a
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
@@ -45,7 +46,8 @@ The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
 06_eco_in_chain.rst, 07_second_eco_repair.rst, 08_clock_tree_structures.rst,
 09_release.rst, 10_forwarded_pads.rst, 11_eco_clock_repair.rst,
 12_release_1_1.rst, 13_clock_rows.rst, 14_ring_clock_root.rst,
-15_release_1_2.rst, 16_drain_busy_eco.rst and 17_release_1_3.rst. The rows of runs 03 to 17 that reached GDS or the ECO give the
+15_release_1_2.rst, 16_drain_busy_eco.rst, 17_release_1_3.rst and
+18_eco_clock_figures.rst. The rows of runs 03 to 17 that reached GDS or the ECO give the
 sign-off command's figures, with setup and hold the worst over both modes and all
 corners. The failed first routing of run 03 stopped on output hold at the
 forwarded clocks. Run 04b gives only the checks that ran on the ECO's result, and
@@ -69,7 +71,9 @@ release 1.2's final database, rebuilt by ``make base`` from commit ff99d2d, in t
 working repository from an empty build folder. Run 17 built commit 5e0bdc1, base and
 ECO in one run, in a fresh clone from an empty build folder. Its flow is run 16's
 with the mends of commits 66c382b and a5c191b, and its databases equal run 16's
-byte for byte. The sign-off command
+byte for byte. Run 18 took copies of run 17's build through five changed ECO
+stages, timed at ss in the functional mode only, and none reached the GDS or the
+sign-off command. The sign-off command
 gives no total negative slack, so that column reads n/a for runs 05 to 17.
 runs/signoff.csv holds the figures of run 17 as the sign-off command recorded
 them.

@@ -39,6 +39,14 @@ Run 16 was the same flow's first run, in the working repository, and
 runs/16_drain_busy_eco.rst gives the causes behind each step of the ECO. Run
 17's databases equal run 16's byte for byte.
 
+Two clock figures of release 1.3 are 1 ps worse than release 1.2's, though far
+inside their limits. The rd_clk pin arrives at 3.314 ns at ss against 3.313 ns,
+and the clk_main to clk_adc crossing skew is 0.295 ns against 0.294 ns. They
+stand in signoff/pending as eco_rd_clk_pin and eco_crossing_skew, with their
+cause. runs/18_eco_clock_figures.rst traces them and records five trials of the
+ECO stages, none of which was taken into the flow, so the working repository's
+flow is still release 1.3's.
+
 Release 1.2 is commit ff99d2d, built by run 15: `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of that commit, from an empty build folder, with twelve threads.
 Its sign-off command ended with `SIGNOFF PASS` on all 29 of its checks, its own
@@ -116,13 +124,18 @@ The open items follow in order of work.
    (DRT-1231), on cells that the patch does not touch, three times in each
    of runs 16 and 17, and each stop costs a session of pin access. The ring's balance
    margin to the aim of 0.50 ns rests on one layout (0.444 ns in runs 16 and
-   17), and the rd_clk pin and the clk_main to clk_adc crossing skew came 1 ps
-   later than release 1.2's. The clk_main insertion delay keeps 0.08 ns under
-   its cap and the rd_clk pin 0.19 ns.
-2. The timing views relate the lane and readout ports to clk_main, since the model
+   17). The clk_main insertion delay keeps 0.08 ns under its cap and the rd_clk
+   pin 0.19 ns.
+2. The rd_clk pin and the clk_main to clk_adc crossing skew are 1 ps worse
+   than release 1.2's and stand in signoff/pending as eco_rd_clk_pin and
+   eco_crossing_skew. Four nets of the DRAIN_BUSY logic cross the rd_clk
+   forward relay's met3 run, and margin hold buffers of the ff repair sit beside
+   a serializer leaf and tap. The crossing came back to 0.294 ns in trials only
+   by giving up the ff hold margin on base paths (run 18).
+3. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views.
-3. The drain_status run cannot tell a drain status register one clk_main cycle
+4. The drain_status run cannot tell a drain status register one clk_main cycle
    late, which the specification's window allows, so three hand-made mutants of
    it pass. The block of layer resistance and wire settings is written out in
    each of cts.tcl, eco.tcl, hold.tcl, route.tcl and patch_repair.tcl.
