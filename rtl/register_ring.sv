@@ -59,7 +59,7 @@ module register_ring (
   localparam logic [1:0]  SPACE_GAIN       = 2'd2;
   localparam logic [1:0]  SPACE_LANE       = 2'd3;
 
-  localparam logic [15:0] IDENTITY         = 16'h7C50;
+  localparam logic [11:0] BLOCK_IDENTITY   = 12'h7C5;
 
   typedef enum logic [3:0] {
     STATE_IDLE,
@@ -85,6 +85,22 @@ module register_ring (
   logic [1:0]  reply_status;
   logic [15:0] reply_value;
   logic [15:0] discarded;
+
+  // ---------------------------------------------------------------------------
+  // Metal revision
+  // ---------------------------------------------------------------------------
+
+  // Each revision bit comes from its own tie cell, which synthesis and the
+  // layout keep. A metal change moves a bit's wire from LO to the cell's
+  // unused HI output, so the revision counts without new base layers.
+  logic [3:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+    (* keep *) sky130_fd_sc_hd__conb_1 u_tie (
+      .HI (),
+      .LO (metal_revision[bit_index])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Synchronizers from the main domain
@@ -191,7 +207,7 @@ module register_ring (
 
   always_comb begin
     case (packet_address[2:0])
-      3'd0:    global_value = IDENTITY;
+      3'd0:    global_value = {BLOCK_IDENTITY, metal_revision};
       3'd1:    global_value = {15'd0, acquire_enable};
       3'd2:    global_value = {8'd0, laser_period_minus_one};
       3'd3:    global_value = window_start[15:0];
