@@ -19,7 +19,7 @@ export THREADS
 export RATE_COUNTER_WIDTH
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish gds eco patch repair views check_floorplan clean FORCE
+.PHONY: all synth floorplan pdn place spares cts route finish gds eco repair views check_floorplan clean FORCE
 
 all: place
 
@@ -27,13 +27,13 @@ synth:           $(BUILD)/1_synth.v
 floorplan:       $(BUILD)/2_floorplan.odb
 pdn:             $(BUILD)/3_pdn.odb
 place:           $(BUILD)/4_place.odb
+spares:          $(BUILD)/4_spares.odb
 cts:             $(BUILD)/5_cts.odb
 route:           $(BUILD)/6_route.odb
 finish:          $(BUILD)/final.gds
 gds:             finish
 eco:             $(BUILD)/7_eco.odb
-patch:           $(BUILD)/9_patch.odb
-repair:          $(BUILD)/9_repair.odb
+repair:          $(BUILD)/8_repair.odb
 views:           $(STAMPS)/views.done
 check_floorplan: $(STAMPS)/check_floorplan.pass
 
@@ -68,37 +68,6 @@ define route_eco
 endef
 
 # ==============================================================================
-# Release 1.2 base
-# ==============================================================================
-
-# Release 1.3 is release 1.2 plus a functional ECO. Its base is rebuilt from
-# release 1.2's committed files, taken from the repository's history at that
-# commit, by that commit's own Makefile, at the thread count of the signed run,
-# since the placer and router repeat exactly only at a fixed count. The base's
-# final netlist and DEF must equal the signed run's, whose digests
-# flow/base.sha256 holds.
-BASE_COMMIT  := ff99d2d4168b68b23ba07f611408281029b341c6
-BASE_THREADS := 12
-BASE_TREE    := build/base/tree
-BASE_BUILD   := $(BASE_TREE)/build/$(DESIGN)
-
-.PHONY: base
-base: $(STAMPS)/base.pass
-
-$(STAMPS)/base.hash: flow/base.sha256 FORCE
-	$(call content_stamp,commit=$(BASE_COMMIT) threads=$(BASE_THREADS) kit=$(PDK_ROOT),flow/base.sha256)
-
-$(BASE_BUILD)/final.odb: $(STAMPS)/base.hash
-	rm -rf build/base
-	mkdir -p $(BASE_TREE)
-	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
-	$(MAKE) -C $(BASE_TREE) THREADS=$(BASE_THREADS) finish > $(LOGS)/0_base.log 2>&1 || { tail -20 $(LOGS)/0_base.log; exit 1; }
-
-$(STAMPS)/base.pass: $(BASE_BUILD)/final.odb
-	cd $(BASE_BUILD) && sha256sum --check $(CURDIR)/flow/base.sha256
-	@touch $@
-
-# ==============================================================================
 # Stages
 # ==============================================================================
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(SETTINGS)
@@ -128,7 +97,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
 	@cat $(BUILD)/reports/3_pdn.txt
 
-PLACE_INPUTS := $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+PLACE_INPUTS := $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/parasitics.tcl flow/report_timing.tcl \
                 constraints/func.sdc $(SETTINGS)
 
 $(STAMPS)/place.hash: $(PLACE_INPUTS) FORCE
@@ -140,7 +109,19 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.hash
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/4_place.log
 	@sed -n '1,/^$$/p' $(BUILD)/reports/4_place_timing.txt
 
-CTS_INPUTS := $(BUILD)/4_place.odb flow/cts.tcl flow/hold.tcl flow/report_timing.tcl constraints/func.sdc $(SETTINGS)
+# Spare clusters beside every register, placed before the trees so that
+# trees, routing and fill are built round them
+SPARES_INPUTS := $(BUILD)/4_place.odb flow/spares.tcl $(SETTINGS)
+
+$(STAMPS)/spares.hash: $(SPARES_INPUTS) FORCE
+	$(call content_stamp,,$(SPARES_INPUTS))
+
+$(BUILD)/4_spares.odb: $(STAMPS)/spares.hash
+	$(OPENROAD) flow/spares.tcl > $(LOGS)/4_spares.log 2>&1 || { tail -20 $(LOGS)/4_spares.log; exit 1; }
+	@cat $(BUILD)/reports/4_spares.txt
+
+CTS_INPUTS := $(BUILD)/4_spares.odb flow/cts.tcl flow/hold.tcl flow/parasitics.tcl flow/report_timing.tcl \
+              constraints/func.sdc $(SETTINGS)
 
 $(STAMPS)/cts.hash: $(CTS_INPUTS) FORCE
 	$(call content_stamp,,$(CTS_INPUTS))
@@ -161,7 +142,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
 	@for file in 5_cts_slow $(subst :,_,$(addprefix 5_cts_,$(HOLD_ROUNDS))); do sed -n '1,/^$$/p' $(BUILD)/reports/$${file}_timing.txt; done
 
 ROUTE_INPUTS := $(BUILD)/5_cts.odb flow/route.tcl flow/route_antennas.tcl flow/extract.tcl flow/corner_timing.tcl flow/net_names.tcl \
-                flow/report_timing.tcl constraints/func.sdc $(SETTINGS)
+                flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc $(SETTINGS)
 
 $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,,$(ROUTE_INPUTS))
@@ -182,7 +163,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 # the slew target and routes them again. The round after the last only
 # checks, and names every net left over the target.
 ECO_INPUTS := $(BUILD)/6_route.odb flow/eco.tcl flow/clock_trim.tcl flow/eco_route.tcl flow/route_antennas.tcl \
-              flow/extract.tcl flow/net_names.tcl \
+              flow/extract.tcl flow/net_names.tcl flow/parasitics.tcl \
               flow/corner_timing.tcl flow/report_timing.tcl \
               constraints/func.sdc constraints/shift.sdc $(SETTINGS)
 ECO_ROUNDS := 3
@@ -213,76 +194,52 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	@for round in func_slow func_fast shift_slow shift_fast; do sed -n '1,/^$$/p' $(BUILD)/reports/7_eco_$${round}_timing.txt; done
 
 # ==============================================================================
-# Functional ECO
+# Repair
 # ==============================================================================
 
-# Release 1.3 patches the base's final database. The new RTL's synthesis
-# names the changed registers and their fan-in cones (flow/patch_cones.py),
-# patch.tcl copies them in, places them in the fill and sweeps what they
-# leave dead, and only nets whose pins changed are routed again. Repair then
-# runs on the patch's extracted parasitics in a session for each mode and
-# corner, the first of which balances the ring's clock tree, and the
-# repaired layout is routed, extracted and timed.
-KIT_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-KIT_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-
-PATCH_INPUTS := flow/base.sha256 $(BUILD)/1_synth.v flow/patch_cones.py flow/patch.tcl flow/patch_place.tcl \
-                flow/eco_route.tcl flow/route_antennas.tcl $(SETTINGS)
-
-$(STAMPS)/patch.hash: $(PATCH_INPUTS) $(STAMPS)/base.pass FORCE
-	$(call content_stamp,kit=$(PDK_ROOT),$(PATCH_INPUTS))
-
-$(BUILD)/9_patch.odb: $(STAMPS)/patch.hash
-	rm -rf $(BUILD)/runtime
-	cp -r $(BASE_BUILD)/runtime $(BUILD)/runtime
-	$(PYTHON_EXE) flow/patch_cones.py --base $(BASE_BUILD)/1_synth.v --base-final $(BASE_BUILD)/final.v \
-	    --new $(BUILD)/1_synth.v --liberty $(KIT_LIB_SLOW) --lef $(KIT_SRAM_LEF) \
-	    --tcl $(BUILD)/9_patch_cones.tcl --report $(BUILD)/reports/9_patch_cones.txt
-	$(OPENROAD) flow/patch.tcl > $(LOGS)/9_patch.log 2>&1 || { tail -20 $(LOGS)/9_patch.log; exit 1; }
-	@grep '^patch:' $(LOGS)/9_patch.log | grep -v 'from its target'
-	$(call route_eco,9_patch_placed,9_patch,9_patch_route)
-
-REPAIR_INPUTS := $(BUILD)/9_patch.odb flow/patch_repair.tcl flow/ring_balance.tcl flow/patch_place.tcl \
+# Repair on the ECO's extracted parasitics (7_eco_slow.spef and
+# 7_eco_fast.spef, which the ECO stage leaves) in a session for each mode and
+# corner, the first of which balances the ring's clock tree. New cells go
+# into the fill, routed cells keep their places, and only nets whose pins
+# changed are routed again. The repaired layout is then extracted and timed.
+REPAIR_INPUTS := $(BUILD)/7_eco.odb flow/repair.tcl flow/ring_balance.tcl flow/fill_place.tcl \
                  flow/eco_route.tcl flow/route_antennas.tcl flow/extract.tcl flow/corner_timing.tcl \
-                 flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS)
+                 flow/parasitics.tcl flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS)
 REPAIR_ROUNDS := func:slow func:fast shift:slow shift:fast
 
 $(STAMPS)/repair.hash: $(REPAIR_INPUTS) FORCE
 	$(call content_stamp,kit=$(PDK_ROOT) rounds=$(REPAIR_ROUNDS),$(REPAIR_INPUTS))
 
-$(BUILD)/9_repair.odb: $(STAMPS)/repair.hash
-	for corner in slow fast; do \
-	    EXTRACT_STAGE=9_patch EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(LOGS)/9_patch_extract_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/9_patch_extract_$$corner.log; exit 1; }; \
-	done
-	input=9_patch; for round in $(REPAIR_ROUNDS); do \
-	    mode=$${round%%:*}; corner=$${round#*:}; log=$(LOGS)/9_repair_$${mode}_$$corner.log; \
-	    REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_INPUT=$$input REPAIR_OUTPUT=9_repair_placed \
-	        REPAIR_SPEF=9_patch_$$corner.spef $(OPENROAD) flow/patch_repair.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+$(BUILD)/8_repair.odb: $(STAMPS)/repair.hash
+	rm -f $(BUILD)/8_repair_placed_cells.txt
+	input=7_eco; for round in $(REPAIR_ROUNDS); do \
+	    mode=$${round%%:*}; corner=$${round#*:}; log=$(LOGS)/8_repair_$${mode}_$$corner.log; \
+	    REPAIR_MODE=$$mode REPAIR_CORNER=$$corner REPAIR_INPUT=$$input REPAIR_OUTPUT=8_repair_placed \
+	        REPAIR_SPEF=7_eco_$$corner.spef $(OPENROAD) flow/repair.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    ! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $$log || exit 1; \
-	    grep -E '^(patch_repair|ring_balance):' $$log; \
-	    input=9_repair_placed; \
+	    grep -E '^(repair|ring_balance):' $$log; \
+	    input=8_repair_placed; \
 	done
-	$(call route_eco,9_repair_placed,9_repair,9_repair_route)
+	$(call route_eco,8_repair_placed,8_repair,8_repair_route)
 	for corner in slow fast; do \
-	    EXTRACT_STAGE=9_repair EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(LOGS)/9_repair_extract_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/9_repair_extract_$$corner.log; exit 1; }; \
+	    EXTRACT_STAGE=8_repair EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(LOGS)/8_repair_extract_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/8_repair_extract_$$corner.log; exit 1; }; \
 	done
 	for round in func:slow func:fast shift:slow shift:fast; do \
 	    mode=$${round%%:*}; corner=$${round#*:}; \
-	    TIMING_STAGE=9_repair TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl \
-	        > $(LOGS)/9_repair_$${mode}_$${corner}_timing.log 2>&1 || { tail -20 $(LOGS)/9_repair_$${mode}_$${corner}_timing.log; exit 1; }; \
+	    TIMING_STAGE=8_repair TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl \
+	        > $(LOGS)/8_repair_$${mode}_$${corner}_timing.log 2>&1 || { tail -20 $(LOGS)/8_repair_$${mode}_$${corner}_timing.log; exit 1; }; \
 	done
-	@for round in func_slow func_fast shift_slow shift_fast; do sed -n '1,/^$$/p' $(BUILD)/reports/9_repair_$${round}_timing.txt; done
+	@for round in func_slow func_fast shift_slow shift_fast; do sed -n '1,/^$$/p' $(BUILD)/reports/8_repair_$${round}_timing.txt; done
 
-FINISH_INPUTS := $(BUILD)/9_repair.odb flow/finish.tcl flow/net_names.tcl flow/stream_gds.py $(SETTINGS)
+FINISH_INPUTS := $(BUILD)/8_repair.odb flow/finish.tcl flow/net_names.tcl flow/stream_gds.py $(SETTINGS)
 
 $(STAMPS)/finish.hash: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,kit=$(PDK_ROOT),$(FINISH_INPUTS))
 
 $(BUILD)/final.gds: $(STAMPS)/finish.hash
-	$(OPENROAD) flow/finish.tcl > $(LOGS)/8_finish.log 2>&1 || { tail -20 $(LOGS)/8_finish.log; exit 1; }
-	$(PYTHON_EXE) flow/stream_gds.py > $(LOGS)/8_stream.log 2>&1 || { tail -20 $(LOGS)/8_stream.log; exit 1; }
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
+	$(PYTHON_EXE) flow/stream_gds.py > $(LOGS)/9_stream.log 2>&1 || { tail -20 $(LOGS)/9_stream.log; exit 1; }
 	@cat $(BUILD)/reports/final_summary.txt
 
 # Hand-off views: one session per corner for the Liberty view and SPEF, so

@@ -8,7 +8,7 @@ set_thread_count $thread_count
 # One corner a session: with two loaded, a divided clock takes the slow
 # corner's latency up to its gate at the fast corner too, which shows hold
 # misses that do not exist. The fast corner's hold repair is hold.tcl.
-read_db      $build_dir/4_place.odb
+read_db      $build_dir/4_spares.odb
 read_liberty $lib_slow
 read_liberty $sram_lib_runtime
 
@@ -17,11 +17,7 @@ read_sdc constraints/func.sdc
 
 set_dont_use $resizer_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer resistance} $layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [dict get $layer_capacitance $layer]
-}
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layers {met3 met4}
+source flow/parasitics.tcl
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-set finish_stage 9_repair
+set finish_stage 8_repair
 read_db $build_dir/$finish_stage.odb
 set block [ord::get_db_block]
 

@@ -58,8 +58,8 @@ source flow/scan_replace.tcl
 # Outline
 # ==============================================================================
 
-# Core from the cell and macro area at the target utilization, 1.5:1 with
-# the long side south
+# The core is fixed (see settings.tcl), and the cell and macro area only
+# give the utilization that results
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -71,10 +71,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set site_width  [expr {[[$tech findLayer li1] getPitchX] / double($dbu)}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set site_width [expr {[[$tech findLayer li1] getPitchX] / double($dbu)}]
+foreach {figure pitch} [list $core_width $site_width $core_height $row_height] {
+    if {abs($figure / $pitch - round($figure / $pitch)) > 1e-6} {
+        error "floorplan: core figure $figure um is not a whole number of $pitch um"
+    }
+}
 
 # Die margin of whole sites and rows for the pins
 set margin_x [expr {22 * $site_width}]

@@ -19,11 +19,7 @@ read_liberty $sram_lib_runtime
 
 set_dont_use $resizer_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer resistance} $layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [dict get $layer_capacitance $layer]
-}
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layers {met3 met4}
+source flow/parasitics.tcl
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Parasitics come before the constraints: the port budgets take their

@@ -15,8 +15,7 @@ read_sdc constraints/func.sdc
 
 set_dont_use $resizer_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met3
+source flow/parasitics.tcl
 
 # conb_1 abutting some cells breaks the kit's npc.2 rule
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -99,6 +98,24 @@ source flow/scan_stitch.tcl
 # ==============================================================================
 # Repair and legalization
 # ==============================================================================
+# The four tie cells of the IDENTITY revision bits and their nets are kept
+# from here on. Left free, the tie-fanout repair would replace them by a tie
+# cell at each load. They are marked only now, since the grid's supply
+# connection skips a dont_touch cell.
+set revision_cells {}
+foreach inst [$block getInsts] {
+    if {[string match {u_register_ring.g_revision*u_tie} [string map {\\ ""} [$inst getName]]]} {
+        lappend revision_cells $inst
+    }
+}
+if {[llength $revision_cells] != 4} {
+    error "place: [llength $revision_cells] metal revision cells, not 4"
+}
+foreach inst $revision_cells {
+    $inst setDoNotTouch 1
+    [[$inst findITerm LO] getNet] setDoNotTouch 1
+}
+
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
 
@@ -112,6 +129,19 @@ set_case_analysis 0 [get_ports test_mode]
 
 detailed_placement
 check_placement -verbose
+
+# The revision cells must come through the tie-fanout repair, each LO still
+# on its own net to the ring's read logic
+set revision_loads 0
+foreach inst $revision_cells {
+    set net [[$inst findITerm LO] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] >= 2} {
+        incr revision_loads
+    }
+}
+if {$revision_loads != 4} {
+    error "place: $revision_loads of 4 metal revision cells still drive the read logic"
+}
 
 # ==============================================================================
 # Reports

@@ -3,7 +3,7 @@
 # Delay buffers on the ring clock's early branches
 # ------------------------------------------------------------------------------
 
-# Sourced in the ECO's clock trim once the slow corner's SPEF and the
+# Sourced by repair.tcl in its func session at ss, once the SPEF and the
 # constraints are read. The ring's tree is built without balance, and in run
 # 15 its sinks spread over 0.597 ns at ss against the limit of 0.6. The
 # one-flop leaves beside the north pins came first, and the leaves of the

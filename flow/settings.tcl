@@ -61,8 +61,12 @@ set buffer_cell     sky130_fd_sc_hd__buf_4
 # ==============================================================================
 # Floorplan
 # ==============================================================================
-set target_utilization   0.46
-set aspect_ratio         1.5
+
+# Release 1.3's core, fixed from release 1.4 on. Computed from the cell area
+# at 46% utilization and 1.5:1, release 1.2's width sat 0.08 um under the
+# next site, so a few more cells would have widened the die by one site.
+set core_width           3261.86
+set core_height          2176.00
 set site_name            unithd
 set row_height           2.72
 set tap_cell             sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -165,12 +169,6 @@ set eco_hold_margin  0.10
 set eco_slew_margin  10
 set eco_cap_margin   10
 
-# Resistance (kohm) and capacitance (pF) per micron of each routing layer,
-# the installed sky130hd platform's values correlated to extraction. Global
-# route estimates need the lower layers too: clock drops ran on met1 and met2.
-set layer_resistance  {li1 7.176e-02 met1 8.929e-04 met2 8.929e-04 met3 1.567e-04 met4 1.567e-04}
-set layer_capacitance {li1 1.499e-04 met1 1.72375e-04 met2 1.36233e-04 met3 2.14962e-04 met4 1.48128e-04}
-
 # ==============================================================================
 # Routing
 # ==============================================================================
@@ -199,8 +197,39 @@ set extraction_rules [dict create \
     fast    $rcx_dir/rules.openrcx.sky130A.min.calibre]
 
 # ==============================================================================
-# Functional ECO
+# Spare cells
 # ==============================================================================
 
-# Release 1.2's final database, rebuilt by make from that release's files
-set base_dir build/base/tree/build/$design_name
+# One cluster: 18 logic gates, two delay cells, a clock buffer, a scan flop
+# with reset, two antenna diodes and the tie cell that holds their inputs
+set spare_cluster {
+    sky130_fd_sc_hd__inv_2        4
+    sky130_fd_sc_hd__buf_2        2
+    sky130_fd_sc_hd__nand2_2      3
+    sky130_fd_sc_hd__nor2_2       3
+    sky130_fd_sc_hd__and2_2       1
+    sky130_fd_sc_hd__or2_2        1
+    sky130_fd_sc_hd__a21oi_2      1
+    sky130_fd_sc_hd__o21ai_2      1
+    sky130_fd_sc_hd__mux2_2       1
+    sky130_fd_sc_hd__xor2_2       1
+    sky130_fd_sc_hd__dlygate4sd3_1 2
+    sky130_fd_sc_hd__clkbuf_4     1
+    sky130_fd_sc_hd__sdfrtp_1     1
+    sky130_fd_sc_hd__diode_2      2
+}
+
+# Every register has a full cluster within spare_limit um. Centres come
+# from a grid of spare_grid um and cover the registers within spare_reach
+# um. Five rows of 14 um spread over up to 30 um once legalized among the
+# placed cells, which the other 25 um allow for.
+set spare_limit 150.0
+set spare_reach 125.0
+set spare_grid  25.0
+
+# Extra clusters beside the host-visible logic, by instance prefix
+set spare_extra {
+    u_register_ring.  3
+    u_frame_control.  2
+    u_drain.          2
+}

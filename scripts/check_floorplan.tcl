@@ -45,12 +45,31 @@ foreach inst [$floorplan_block getInsts] {
     set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core [$floorplan_block getCoreArea]
+set die  [$floorplan_block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# The outline is fixed: release 1.3's core, with 22 sites and 4 rows of die
+# margin. It was sized for 46% utilization, which should still hold to a point.
+set sizing_utilization 0.46
+set site_width [expr {[[[ord::get_db_tech] findLayer li1] getPitchX] / double($dbu)}]
+set margin_x   [expr {22 * $site_width}]
+set margin_y   [expr {4 * $row_height}]
+set outline_wrong {}
+foreach {name value expected} [list \
+        "core width"  [microns [$core dx]] $core_width \
+        "core height" [microns [$core dy]] $core_height \
+        "die width"   [microns [$die dx]]  [expr {$core_width + 2 * $margin_x}] \
+        "die height"  [microns [$die dy]]  [expr {$core_height + 2 * $margin_y}]] {
+    if {abs($value - $expected) > 0.001} {
+        lappend outline_wrong [format "%s %.2f um, not %.2f" $name $value $expected]
+    }
+}
+verdict outline [expr {![llength $outline_wrong]}] \
+    [format "core %.2f x %.2f um, die %.2f x %.2f um %s" [microns [$core dx]] [microns [$core dy]] \
+        [microns [$die dx]] [microns [$die dy]] [join $outline_wrong ", "]]
 set utilization [expr {$used_area / $core_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
-    [format "%.2f %% at floorplan, target %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict aspect_ratio [expr {abs($aspect - $aspect_ratio) <= 0.01}] [format "%.3f, long side south" $aspect]
+verdict utilization [expr {abs($utilization - $sizing_utilization) <= 0.01}] \
+    [format "%.2f %% at floorplan, outline sized for %.0f %%" [expr {100 * $utilization}] [expr {100 * $sizing_utilization}]]
 odb::dbDatabase_destroy $floorplan_db
 
 # ==============================================================================
@@ -277,9 +296,14 @@ proc port_source {net} {
     return ""
 }
 
-set scan_flops 0
+# Spare flops join no chain until a metal change uses one
+set scan_flops  0
+set spare_flops 0
 foreach inst $cells {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
@@ -359,7 +383,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict scan_chain_count [expr {$chains == $scan_chain_count}] "$chains chains"
 verdict scan_chains [expr {![llength $wrong] && $chained == $scan_flops}] \
-    "$chained of $scan_flops scan flops chained, lengths [lsort -integer -unique $lengths] [lrange $wrong 0 3]"
+    "$chained of $scan_flops scan flops chained ($spare_flops spare flops apart), lengths [lsort -integer -unique $lengths] [lrange $wrong 0 3]"
 
 # ==============================================================================
 # Verdict

@@ -61,8 +61,8 @@ run_step clock_arrival tclsh scripts/target_report.tcl
 run_step sim_checks env DIVIDER_NETLIST=$design/final.v FOUR_STATE_NETLIST=$design/final.v \
     SCAN_NETLIST=$design/final.v scripts/run_sim_checks.sh
 
-# The ECO keeps the base's floorplan, whose database the base's build holds
-run_step check_floorplan env CHECK_PLACED=$design/final.odb CHECK_FLOORPLAN=build/base/tree/$design/2_floorplan.odb \
+# Floorplan, pins, layers and chains of the final layout
+run_step check_floorplan env CHECK_PLACED=$design/final.odb CHECK_FLOORPLAN=$design/2_floorplan.odb \
     openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # ==============================================================================

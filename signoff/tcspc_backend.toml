@@ -13,25 +13,6 @@ odb   = "build/tcspc_backend/final.odb"
 gds   = "build/tcspc_backend/final.gds"
 
 # ==============================================================================
-# Functional ECO
-# ==============================================================================
-
-# Release 1.3 is release 1.2's final database with the STATUS DRAIN_BUSY
-# change patched in. The new flip-flops are clock-tree sinks. The ring's
-# balance buffers join the ring's tree ahead of three of its cells, which
-# keep their places and take their clock from a buffer. The sweep removes
-# the cells that fed the old cone of reply_value[3] and drive nothing now.
-[frozen]
-start  = "build/base/tree/build/tcspc_backend/final.odb"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_frame_control.drain_status_reg", "u_register_ring.u_sync_drain_busy.stage_1_reg",
-          "u_register_ring.u_sync_drain_busy.data_out_reg",
-          "clock_ring_balance_*", "clock_group_499", "clock_tap_468", "clock_leaf_440",
-          "_73467_", "_73468_", "_73469_", "_73470_", "_73471_", "_73473_", "_73474_",
-          "place4218", "hold7760", "hold8139"]
-reason = "the three new flip-flops join the clk_main and ring trees as sinks; the ring's balance buffers pad its early branches, whose first cells (clock_group_499, clock_tap_468, clock_leaf_440) keep their places and now take their clock from a balance buffer; and the ten cells of the old reply_value[3] cone are left without a load by the change and swept"
-
-# ==============================================================================
 # Modes
 # ==============================================================================
 [[mode]]

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# patch_place.tcl
+# fill_place.tcl
 # Room for new cells in the fill of a finished layout
 # ------------------------------------------------------------------------------
 
@@ -94,9 +94,9 @@ proc fill_gap {row start end orient} {
             set master [[ord::get_db] findMaster $name]
             if {[$master getWidth] <= $end - $start} break
         }
-        set fill_name "patch_fill_[incr ::patch_fill_count]"
+        set fill_name "repair_fill_[incr ::repair_fill_count]"
         while {[$block findInst $fill_name] ne "NULL"} {
-            set fill_name "patch_fill_[incr ::patch_fill_count]"
+            set fill_name "repair_fill_[incr ::repair_fill_count]"
         }
         set fill [odb::dbInst_create $block $master $fill_name]
         $fill setOrient $orient
@@ -107,4 +107,4 @@ proc fill_gap {row start end orient} {
     }
     dict set fill_rows $row [lsort -integer -index 0 $kept]
 }
-set patch_fill_count 0
+set repair_fill_count 0

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
-# patch_repair.tcl
-# Timing repair of the patch, one mode and corner
+# repair.tcl
+# Timing repair of the routed layout, one mode and corner
 # ------------------------------------------------------------------------------
 source flow/settings.tcl
 set_thread_count $thread_count
@@ -12,7 +12,7 @@ set output $::env(REPAIR_OUTPUT)
 set spef   $::env(REPAIR_SPEF)
 set libraries [dict create slow $lib_slow fast $lib_fast]
 if {$mode ni {func shift} || ![dict exists $libraries $corner]} {
-    error "patch_repair: no mode '$mode' or corner '$corner'"
+    error "repair: no mode '$mode' or corner '$corner'"
 }
 
 # One corner a session, so that the divided clocks take its own latency
@@ -23,16 +23,12 @@ set block [ord::get_db_block]
 
 set_dont_use $resizer_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer resistance} $layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [dict get $layer_capacitance $layer]
-}
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layers {met3 met4}
+source flow/parasitics.tcl
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Parasitics are the patched layout's, extracted, and come before the
+# Parasitics are the routed layout's, extracted, and come before the
 # constraints, whose port budgets take their reference register from the
 # arrivals at reading (see hold.tcl). The few nets that an earlier session
 # made or changed have pin loads only: with placement estimates read first,
@@ -46,21 +42,23 @@ proc slack_line {} {
     return [format "setup %.3f ns, hold %.3f ns" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-puts "patch_repair: $mode $corner on $input, [slack_line]"
+puts "repair: $mode $corner on $input, [slack_line]"
 
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Cells that the patch and this stage's sessions added, which repair may
-# size and place anew
+# Cells that this stage's earlier sessions added, which repair may size and
+# place anew. The first session has none.
 set own_cells [dict create]
-set handle [open $build_dir/${input}_cells.txt]
-foreach name [split [string trim [read $handle]] "\n"] {
-    dict set own_cells $name 1
+if {[file exists $build_dir/${input}_cells.txt]} {
+    set handle [open $build_dir/${input}_cells.txt]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        dict set own_cells $name 1
+    }
+    close $handle
 }
-close $handle
 set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
@@ -80,7 +78,8 @@ if {$mode eq "func" && $corner eq "slow"} {
 
 # Slew and load at the slow corner, setup, then hold with the ECO's margin.
 # Repair may size a cell only to one of the same footprint and may remove
-# no buffer, so that no cell of the base moves or goes. test_mode is held by
+# no buffer, so that no routed cell moves or goes and only the nets of new
+# and resized cells are routed again. test_mode is held by
 # case analysis, which repair would skip (see place.tcl).
 unset_case_analysis [get_ports test_mode]
 if {$corner eq "slow"} {
@@ -100,7 +99,7 @@ if {$mode eq "func"} {
 
 # New cells go into the fill beside the place that repair gave them. A
 # resized cell leaves fill in its old place and goes into the fill nearby.
-source flow/patch_place.tcl
+source flow/fill_place.tcl
 index_fill_rows
 set added   0
 set resized {}
@@ -117,13 +116,13 @@ foreach inst $moved {
     set name [$inst getName]
     if {[dict exists $before $name]} {
         lassign [dict get $before $name] location master_name
-        # A base cell keeps its place, and so its size unless the new one
-        # has the same width. Holding the base cells dont_touch instead
+        # A routed cell keeps its place, and so its size unless the new one
+        # has the same width. Holding the routed cells dont_touch instead
         # would stop hold repair, which reconnects their input pins.
         if {![dict exists $own_cells $name]} {
             set old_master [[ord::get_db] findMaster $master_name]
             if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
-                puts "patch_repair: base cell $name kept at $master_name, not [[$inst getMaster] getName]"
+                puts "repair: routed cell $name kept at $master_name, not [[$inst getMaster] getName]"
                 $inst swapMaster $old_master
                 continue
             }
@@ -143,7 +142,7 @@ foreach inst $moved {
     lassign [$inst getLocation] x y
     place_in_fill $inst $x $y
 }
-puts "patch_repair: $added cells added, [llength $resized] resized: $resized"
+puts "repair: $added cells added, [llength $resized] resized: $resized"
 check_placement -verbose
 
 set handle [open $build_dir/${output}_cells.txt w]
@@ -174,7 +173,7 @@ foreach net [$block getNets] {
         incr changed
     }
 }
-puts "patch_repair: $changed nets to route"
+puts "repair: $changed nets to route"
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
 global_connect
 
@@ -183,5 +182,5 @@ global_connect
 # after legalization, it holds.
 estimate_parasitics -placement
 read_spef $build_dir/$spef
-puts "patch_repair: $mode $corner at the end, [slack_line]"
+puts "repair: $mode $corner at the end, [slack_line]"
 write_db $build_dir/$output.odb
