@@ -163,11 +163,13 @@ set ring_mux [$block findInst u_clock_reset.u_clock_mux_ring.u_cell]
 
 # Forwarded-clock path of a port: the cells from its driver back to the
 # retiming register. The test_mode input of the output gate is a wide net,
-# so the walk follows the input with the fewest loads.
+# so the walk follows the input with the fewest loads. Placement's repair
+# put three buffers on the 3 mm run to rd_clk in release 1.4, seven cells
+# in all, which the walk allows for with room to spare.
 proc forwarded_path {port} {
     set path {}
     set net [[$::block findBTerm $port] getNet]
-    for {set depth 0} {$depth < 6} {incr depth} {
+    for {set depth 0} {$depth < 10} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] eq "OUTPUT"} {
@@ -194,7 +196,7 @@ proc forwarded_path {port} {
             }
         }
     }
-    error "no register drives $port within 6 cells"
+    error "no register drives $port within 10 cells"
 }
 
 set forwarded        {}
