@@ -134,7 +134,7 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -grid_origin $gcell_origin
 
 # The first round pads the clock branches that the routes left early
 if {$round == 1} {
@@ -288,10 +288,10 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
-# Pin access is worked out afresh in each session, and a kept wire that
-# ends on an access point no longer offered stops the router (DRT-1231).
-# Every such stop in run 05, its trials and run 06 was on the reset pin of
-# a scan flop, so the reset nets are routed again too.
+# Every DRT-1231 stop of runs 05 to 17 was on a scan flop's reset pin, on
+# a wire that an earlier session cut flush at a gcell line over the pin's
+# last 55 nm (see settings.tcl). The grid now keeps off those places, and
+# the reset nets are still routed again, as a guard.
 set reset_nets 0
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm RESET_B]

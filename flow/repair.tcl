@@ -63,7 +63,7 @@ set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
-global_route -start_incremental
+global_route -start_incremental -grid_origin $gcell_origin
 
 # ==============================================================================
 # Ring clock balance

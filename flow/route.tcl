@@ -23,7 +23,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose
+global_route -grid_origin $gcell_origin -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose
 
 # ==============================================================================
 # Repair on the global routes
@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-global_route -start_incremental
+global_route -start_incremental -grid_origin $gcell_origin
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports test_mode]

@@ -3,11 +3,30 @@
 # Detailed routing with antenna repair rounds
 # ------------------------------------------------------------------------------
 
+# Global routing writes the database's gcell grid from the die origin,
+# whatever its own origin, and detailed routing reads that grid, so it is
+# set again before each detailed route (see settings.tcl)
+proc set_gcell_grid {} {
+    global gcell_origin
+    set block [ord::get_db_block]
+    set grid  [$block getGCellGrid]
+    set lines_x [$grid getGridX]
+    set lines_y [$grid getGridY]
+    set step  [expr {[lindex $lines_x 1] - [lindex $lines_x 0]}]
+    set die   [$block getDieArea]
+    lassign $gcell_origin origin_x origin_y
+    $grid resetGrid
+    $grid addGridPatternX $origin_x [expr {([$die xMax] - $origin_x) / $step + 1}] $step
+    $grid addGridPatternY $origin_y [llength $lines_y] $step
+    puts "gcell grid: x from $origin_x, [expr {([$die xMax] - $origin_x) / $step + 1}] lines of $step"
+}
+
 # Diodes where the detailed routes still break the antenna rules, which
 # global routing only estimates, then the changed nets are routed again.
 # Fill makes way for the diodes and goes back after them.
 proc route_with_antennas {label drc_report antenna_report} {
     global diode_cell fill_cells
+    set_gcell_grid
     detailed_route -output_drc $drc_report -verbose 1
     for {set round 0} {$round < 3} {incr round} {
         set antenna_nets [check_antennas -report_file $antenna_report]
@@ -20,6 +39,7 @@ proc route_with_antennas {label drc_report antenna_report} {
         repair_antennas $diode_cell -iterations 5 -ratio_margin 30
         filler_placement $fill_cells
         global_connect
+        set_gcell_grid
         detailed_route -output_drc $drc_report -verbose 1
     }
 }

@@ -176,6 +176,14 @@ set eco_cap_margin   10
 # Share of each layer's tracks held back from global routing
 set global_route_adjustments {met1 0.40 met2 0.30 met3 0.15 met4 0.15}
 
+# Gcell lines (DBU) on the met2 tracks, half a site off the site edges. On
+# the edges, a line crosses an sdfr* flop's RESET_B pin 55 nm before its end,
+# where no track and so no access point lies. A later routing session whose
+# worker window starts at that line then took a wire cut flush there as a
+# connection to the pin and stopped (DRT-1231), three times in each of the
+# ECO runs 16 and 17 on lane 15's reset pins.
+set gcell_origin [list 230 0]
+
 set diode_cell sky130_fd_sc_hd__diode_2
 set fill_cells {
     sky130_fd_sc_hd__decap_12
