@@ -5,10 +5,12 @@ TCSPC digital back end: design review
 1. Scope
 ========
 
-The architecture plan was reviewed before design work, from the requirements and
-the plan alone. Three reviews each searched one kind of fault across the whole
-design: ordinary operation, limits with errors and mode changes, and the timing
-and clock budgets. A second review of the plan followed and gave five more cases.
+The architecture plan was reviewed before design work, from the requirements and the
+plan alone. Three reviews each searched one kind of fault across the whole design:
+ordinary operation, limits with errors and mode changes, and the timing and clock
+budgets. A second review of the plan followed and gave five more cases, and the plan
+for release 1.4's metal revision, spare cells and fixed outline was later reviewed
+against the requirements, the interface specification and the flow of release 1.3.
 Every finding below comes with a failing case that was worked through by hand. The
 fix is now part of the specification, and the last column names the testbench run
 (``+test=NAME``) or flow run that covers it.
@@ -104,7 +106,9 @@ stood.
 ========================
 
 Release 1.3 adds one change to the interface, made as an ECO on release 1.2's
-final layout. It is listed below with the test that covers it.
+final layout. Release 1.4, a new base built from the RTL, adds a second, which
+prepares the block for a fix in metal alone. Both are listed below with the test
+or run that covers each.
 
 .. table:: Changes after release
 
@@ -116,4 +120,35 @@ final layout. It is listed below with the test that covers it.
           cannot tell from the ring when the readout              drain's last transfer, taken from a       the model judging bit 3
           of a frame has ended.                                   main-domain register through a two-       on every STATUS read
                                                                   stage synchronizer.
+   CR-2   The host cannot tell metal revisions apart,   medium    IDENTITY bits 3:0 from four revision      run 19
+          and a fix after tape-out cannot be made in              tie cells, 0 in the base, and spare
+          metal alone, since the base has neither a               clusters within 150 um of every
+          revision that metal can change nor spare                register (implementation
+          cells.                                                  specification, section 12).
+   =====  ============================================  ========  ========================================  ========================
+
+5. Findings of the review of the metal-change plan
+==================================================
+
+The two cases of the review of release 1.4's plan are listed below. Each held for
+the plan as it stood.
+
+.. table:: Review of the metal-change plan
+
+   =====  ============================================  ========  ========================================  ========================
+   ID     Failing case                                  Severity  Fix                                       Covered by
+   =====  ============================================  ========  ========================================  ========================
+   MR-1   The floorplan computes the core from the      high      The outline is fixed at release 1.3's     run 19's floorplan
+          synthesized cell area at 46%, and release               core and die, and the flow reports the    report
+          1.2's core width lies about 0.08 um under               utilization that results
+          the next site. The DRAIN_BUSY logic and the             (implementation specification,
+          revision cells widen the core by one site,              section 8.1).
+          and the die of 7,214,279 um2 leaves the
+          specification's die area goal.
+   MR-2   Spare outputs are left open and each          high      mcon counts among the masks that a        run 19's spare report
+          revision cell's HI output is unused, so none            metal change alters, and the base
+          of these pins has an mcon. Using a spare or             brings no met1 stub up (implementation
+          raising a revision bit needs a new contact              specification, section 12.3).
+          below met1, on a mask that a change list of
+          met1 to met3 does not name.
    =====  ============================================  ========  ========================================  ========================

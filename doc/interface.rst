@@ -352,7 +352,8 @@ These registers answer at once. Their reset values are set by the ring reset.
    =======  ==================  ====  ========  ==============================================
    Address  Name                Acc.  Reset     Content
    =======  ==================  ====  ========  ==============================================
-   0x0000   IDENTITY            R     0x7C50    block identity
+   0x0000   IDENTITY            R     0x7C50    bits 15:4 block identity 0x7C5, bits 3:0
+                                                metal revision
    0x0001   CONTROL             RW    0x0000    bit 0 ACQUIRE: 1 enables acquisition
    0x0002   LASER_PERIOD        RW    0x00FF    bits 7:0: laser period in cycles, minus one
    0x0003   WINDOW_START_LOW    RW    0x0000    bits 15:0 of the 20-bit window start
@@ -365,6 +366,10 @@ These registers answer at once. Their reset values are set by the ring reset.
 
 Bits not named read 0 and ignore writes. A write to any of CONTROL to BIN_SHIFT
 reaches the main domain within eight clk_main cycles of the write's reply.
+
+The metal revision in IDENTITY bits 3:0 is 0 in this base, so IDENTITY reads
+0x7C50. A later fix made in the metal layers alone carries a revision of its own,
+by which the host tells that layout from this base.
 
 A read of a global register takes the register's value at the clk_cfg edge after
 the one that samples the request's data word, which is one cycle before the reply's

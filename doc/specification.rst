@@ -11,8 +11,8 @@ the event path at 80 MHz on clk_main, the lanes on clk_adc (20 MHz) and the
 readout port on clk_rd (40 MHz), both divided from clk_main on the block, and the
 register ring on the asynchronous clk_cfg (10 MHz). What is seen at the ports and
 in the registers is specified in the interface specification. This document
-gives the units, the pipeline, the memories, the clocking, the floorplan and the
-budgets that the implementation follows.
+gives the units, the pipeline, the memories, the clocking, the floorplan, the
+budgets and the provision for metal changes that the implementation follows.
 
 The half-cycle SRAM read paths and the gain macros shared by two pipelines would
 cross any partition boundary, so the block is one level with no hardened
@@ -55,7 +55,8 @@ the flip-flops that a trial synthesis of each unit counted.
 
 The wrappers clock_gate (sky130_fd_sc_hd__sdlclkp_4), clock_mux
 (sky130_fd_sc_hd__mux2_4), synchronizer (two flip-flops) and sram_512x32 (the kit
-macro) hold every kit cell and macro that the RTL names.
+macro) hold every kit cell and macro that the RTL names, apart from the four tie
+cells of the metal revision in the register ring (section 12.1).
 
 The lane count of flip-flops exceeds the plan's 195 by the 52 bits of channel
 setting shadows, and the ring's 2,070 exceed the plan's 1,500 by the held words of
@@ -274,13 +275,25 @@ reset synchronizers.
 8.1 Outline
 -----------
 
-The outline is a rectangle of 1.5:1 with the long side south, sized for 46%
-utilization of cells and macros over the core. The ten macros cover 2,845,385 um2.
-With A_cells for the synthesized cell area, the core area is
-(2,845,385 + A_cells) / 0.46, its height is the square root of that over 1.5, and
-its width is 1.5 times the height. The flow computes these figures from the
-synthesized netlist, rounded to whole sites and rows, and the run record of the
-floorplan gives their values.
+The outline is a rectangle of 1.5:1 with the long side south, which was sized for
+46% utilization of cells and macros over the core. The ten macros cover
+2,845,385 um2. With A_cells for the synthesized cell area after scan replacement,
+the core area was (2,845,385 + A_cells) / 0.46, its height the square root of that
+over 1.5, and its width 1.5 times the height, rounded up to whole sites of 0.46 um
+and rows of 2.72 um. The netlists up to release 1.2 gave a core of 7,091 sites by
+800 rows, and release 1.3, an ECO on release 1.2's layout, kept it.
+
+From release 1.4 on the outline is fixed at those figures and is no longer computed
+from the synthesized cell area. The core is 3,261.86 x 2,176.00 um. The die adds a
+margin of 22 sites (10.12 um) east and west and 4 rows (10.88 um) north and south
+for the pins, which gives a die of 3,282.10 x 2,197.76 um, or 7,213,268 um2. The
+flow reports the utilization that results from the cells in this core.
+
+The outline is fixed because release 1.2's computed core width lay about 0.08 um
+under the next site. The DRAIN_BUSY logic and the revision cells of section 12.1
+alone would have widened the computed core by one site to 3,262.32 um, with the
+height unchanged at 800 rows. The die would then have covered 7,214,279 um2,
+outside the specification's die area goal of 7,213,200 to 7,213,300 um2.
 
 8.2 Regions
 -----------
@@ -407,3 +420,160 @@ mutants, equivalence, crossings, timing in both modes at the slow and fast corne
 the layout checks, DRC and LVS. The project's own scripts cover the scan flush
 through every chain, a four-state reset simulation, the divider phase after reset
 and after scan, and the clock targets that the command does not measure.
+
+12. Metal changes
+=================
+
+Release 1.4 is a new base of the block, built from the RTL by the full flow, whose
+function is that of release 1.3. It carries a metal-programmable revision and spare
+cells, so that the first fix after tape-out can be made in the metal layers alone.
+
+12.1 Metal revision
+-------------------
+
+Bits 3:0 of IDENTITY (interface specification, section 8.2) come from four
+sky130_fd_sc_hd__conb_1 tie cells in the register ring, g_revision[0..3].u_tie. The
+LO output of each cell drives one revision bit into the read multiplexer of the
+global registers, and its HI output is left open, so the base reads revision 0. A
+metal change sets a bit to 1 by moving that bit's wire from LO to HI of the same
+cell.
+
+Synthesis keeps the four cells. Each is a kit cell instance with the keep
+attribute, which Yosys maps as a black-box cell, so no constant is propagated
+through it and the read multiplexer keeps a real input for each bit. The placement
+stage marks the cells and their LO nets dont_touch ahead of its tie-fanout repair
+(repair_tie_fanout), which gives other conb_1 loads tie cells of their own, so
+that repair and every later repair leave them alone, and it stops if any of the
+four no longer drives the read logic. The marking waits until the power grid is
+connected, since the supply connection skips a dont_touch cell. The global placer
+puts the cells beside the ring's read logic, since that is their only load.
+
+The checks see the revision cells as the table below gives.
+
+.. table:: Revision cells in the checks
+
+   ========================  ==================================================================
+   Check                     Revision cells
+   ========================  ==================================================================
+   testbench on the RTL      simulated with the kit's cell model (LO = 0), and every IDENTITY
+                             read compared with the reference model's 0x7C50
+   equivalence               the same four cells under the same names in the RTL, the
+                             synthesized netlist and the final netlist
+   gate-level simulation     simulated with the kit's cell model
+   ========================  ==================================================================
+
+12.2 Spare cells
+----------------
+
+The spare cells are chosen for the changes that they must serve, which the table
+below lists with the cells that serve each.
+
+.. table:: Changes served by the spare cells
+
+   ==========================================  ==============================================
+   Change                                      Cells
+   ==========================================  ==============================================
+   gate-level fix of up to about 30 gates in   logic gates of the two nearest clusters
+   any unit
+   new register bit with a two-stage           three spare flip-flops of the clusters beside
+   synchronizer in the ring                    the ring's read logic, and their logic gates
+   hold fix on a few paths                     delay cells
+   revision bump                               the revision cells of section 12.1
+   antenna repair                              antenna diodes, since a metal-only change can
+                                               mend an antenna only by wiring a spare diode
+   ==========================================  ==============================================
+
+One cluster holds the 25 cells of the table below, whose widths are the SIZE
+figures of the kit's LEF.
+
+.. table:: Spare cluster
+
+   ==============================  =====  ==========  ==============================================
+   Cell                            Count  Width (um)  Reason
+   ==============================  =====  ==========  ==============================================
+   sky130_fd_sc_hd__inv_2          4      1.38        inversion, the most common gate of a fix
+   sky130_fd_sc_hd__buf_2          2      1.84        buffering of a changed or longer net
+   sky130_fd_sc_hd__nand2_2        3      2.30        general logic
+   sky130_fd_sc_hd__nor2_2         3      2.30        general logic
+   sky130_fd_sc_hd__and2_2         1      2.76        a two-input term without inversion
+   sky130_fd_sc_hd__or2_2          1      2.30        a two-input term without inversion
+   sky130_fd_sc_hd__a21oi_2        1      3.22        an and-or term in one cell
+   sky130_fd_sc_hd__o21ai_2        1      3.22        an or-and term in one cell
+   sky130_fd_sc_hd__mux2_2         1      4.14        a select, such as a new bit in a read path
+   sky130_fd_sc_hd__xor2_2         1      5.98        a compare or a change of polarity
+   sky130_fd_sc_hd__dlygate4sd3_1  2      3.68        hold fixes
+   sky130_fd_sc_hd__clkbuf_4       1      2.76        a clock branch or a strong driver
+   sky130_fd_sc_hd__sdfrtp_1       1      11.50       a register bit, as a scan flip-flop with
+                                                      reset, the design's own flip-flop type
+   sky130_fd_sc_hd__diode_2        2      0.92        antenna repair
+   sky130_fd_sc_hd__conb_1         1      1.38        the cluster's tie
+   ==============================  =====  ==========  ==============================================
+
+The first ten rows are the cluster's 18 logic gates. The 25 cells take 69.46 um of
+row, or 151 sites, and cover 188.93 um2 at the row height of 2.72 um.
+
+Every register of the block has a full cluster within 150 um. The spare stage
+(flow/spares.tcl, make target spares, database 4_spares.odb) runs after placement
+and before the clock trees. It takes the placed registers and covers them greedily
+with cluster centres, chosen from a grid of points 25 um apart on the rows, 8 um
+clear of the macros' halos and of the channel blockages that hold no logic. Each
+centre covers the registers within 125 um. The other 25 um of the 150 um rule
+allow for the spread of the cluster's cells, which are set down in five rows of
+14 um about the centre and spread over up to 30 um once legalized among the placed
+cells. The stage then adds three more clusters at the free grid points nearest the
+centre of the register ring's cells, and two at those nearest the centre of each
+of frame control and the drain, where the host-visible logic is. After
+legalization it measures, for every register, the distance to the farthest cell of
+its nearest cluster, and stops if that exceeds 150 um. The ring's
+three or more nearby clusters give the three flip-flops that a new register bit
+with a two-stage synchronizer needs. A fix of 30 gates draws on the two nearest
+clusters, which hold 36 logic gates. The number of clusters follows from the placed
+registers and is given in the run record of the release.
+
+The spare cells are legalized by detailed placement and then set FIXED, so that the
+clock trees, the routing and the fill are built around them. They are counted in
+every later figure of the run, such as the cell count, the utilization and the
+power.
+
+The inputs of each cluster are tied to the LO output of its conb_1, which a metal
+change can cut and reconnect, and the outputs are left open. The tie net and every
+cell of the cluster except the flip-flop are dont_touch. The flip-flop is left
+free because a dont_touch flip-flop stops the clock-tree builder (ODB-0370). Spare
+flip-flops join neither the scan chains nor the clock trees, and their CLK, D, SCD,
+SCE and RESET_B pins are tied low.
+
+A metal change that uses a spare flip-flop connects its D and RESET_B as the new
+logic needs and its CLK to the nearest clock leaf net of its domain. That adds one
+sink to the leaf, whose skew and slew the timing of that change must check. The
+flip-flop stays outside the scan chains, so its bit is not scan tested, and the
+chains keep their order and length.
+
+12.3 Masks of a metal change
+----------------------------
+
+Cell pins are on li1 and reach met1 through mcon. The base brings no met1 stub up
+to an unused pin, so a spare's output pin or a revision cell's HI pin gets its mcon
+in the change, and mcon counts among the masks that a metal change alters. The
+flow routes signals on met1 to met4 only, so li1 stays unchanged. A metal change
+aims to leave every layer above met3 unchanged. The table below gives each layer
+from li1 upward.
+
+.. table:: Layers in a metal change
+
+   ========  ==================
+   Layer     In a metal change
+   ========  ==================
+   li1       held
+   mcon      may change
+   met1      may change
+   via       may change
+   met2      may change
+   via2      may change
+   met3      may change
+   via3      held
+   met4      held
+   via4      held
+   met5      held
+   ========  ==================
+
+The layers below li1, which form the cells, are the same in every metal change.
