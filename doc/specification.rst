@@ -320,7 +320,12 @@ below gives.
 
 The macros sit on the manufacturing grid with halos, flush with the core edge
 where they meet it, and the channels between them carry soft blockages so that
-routing reaches their pins. Signals route on met1 to met4.
+routing reaches their pins. Signals route on met1 to met4. The routers' gcell
+lines lie on the met2 tracks, 0.23 um east of the site edges. On a site edge a
+line would cross the RESET_B pin of an sdfr* scan flop 55 nm before the pin's end,
+where no track and so no access point lies, and a later routing session could then
+stop on that pin (DRT-1231), as the ECO routing of release 1.3 did three times in
+each run.
 
 9. Power
 ========
