@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 import argparse
 import hashlib
+import os
 import re
 import subprocess
 import sys
@@ -26,9 +27,11 @@ parser.add_argument("--proof-stem", required=True, help="path stem of the proof 
 parser.add_argument("--yosys", default="yosys")
 parser.add_argument("--no-functional-reuse", dest="functional_reuse", action="store_false",
                     help="reuse base nets of equal structure only")
-parser.add_argument("--prove-unchanged", action="store_true",
-                    help="prove every restructured pin judged unchanged (slow on a whole block)")
+parser.add_argument("--prove-unchanged", default="", metavar="PATTERN",
+                    help="prove the restructured pins judged unchanged of the instances that match")
 arguments = parser.parse_args()
+for output in (arguments.verilog, arguments.tcl, arguments.report, arguments.check, arguments.proof_stem):
+    os.makedirs(os.path.dirname(output) or ".", exist_ok=True)
 
 
 def fail(message):
@@ -734,7 +737,7 @@ for name in sorted(new.revision):
 
 
 # ==============================================================================
-# Cut nets
+# Layout names
 # ==============================================================================
 
 # Base nets whose driver the layout still holds under its own name and in
@@ -911,9 +914,10 @@ def prove_pairs(pairs, stem):
     script = ["read_verilog -noautowire %s" % path, "hierarchy -top metal_pairs", "proc", "flatten", "opt_clean"]
     for index in range(len(pairs)):
         script.append("log METAL_PAIR %d" % index)
-        script.append("sat -prove miter_%d 0" % index)
-    result = subprocess.run([arguments.yosys, "-p", "; ".join(script)],
-                            capture_output=True, text=True)
+        script.append("sat -prove miter_%d 0 w:miter_%d %%ci*" % (index, index))
+    with open(path[:-2] + ".ys", "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    result = subprocess.run([arguments.yosys, "-s", path[:-2] + ".ys"], capture_output=True, text=True)
     log = result.stdout + result.stderr
     if result.returncode != 0:
         fail("yosys stopped on %s:\n%s" % (path, log[-2000:]))
@@ -937,9 +941,9 @@ def prove_pairs(pairs, stem):
 # ==============================================================================
 
 # A pin whose cones differ in structure but agree in signature and leaves
-# is judged unchanged. On request it is proved so, and fails the run if it
-# is not. At 2,200 such pins that takes far longer than the equivalence
-# check of the patched layout, which covers them too.
+# is judged unchanged. Those of the instances that --prove-unchanged names
+# (* the only wildcard) are proved so, and fail the run if they are not.
+# The equivalence check of the patched layout covers the others.
 unproved = []
 for name, (master, pins) in sorted(new.instances.items()):
     if not new.boundary(name) or name in new.revision:
@@ -954,9 +958,11 @@ for port in sorted(new.outputs):
     if not any(entry[1] == port for entry in changed) and \
             base.structure(base.net(port)) != new.structure(new.net(port)):
         unproved.append((port, "", new.net(port), base.net(port)))
-if arguments.prove_unchanged and unproved:
-    verdicts = prove_pairs([(entry[2], entry[3]) for entry in unproved], "unchanged")
-    wrong = [entry for entry, verdict in zip(unproved, verdicts) if not verdict]
+unchanged_pattern = re.compile(".*".join(re.escape(part) for part in arguments.prove_unchanged.split("*")))
+to_prove = [entry for entry in unproved if arguments.prove_unchanged and unchanged_pattern.fullmatch(entry[0])]
+if to_prove:
+    verdicts = prove_pairs([(entry[2], entry[3]) for entry in to_prove], "unchanged")
+    wrong = [entry for entry, verdict in zip(to_prove, verdicts) if not verdict]
     if wrong:
         fail("pins judged unchanged differ in function: %s"
              % " ".join("%s/%s" % (entry[0], entry[1]) for entry in wrong[:20]))
@@ -1027,7 +1033,7 @@ def classify(net, pending):
 
 
 # ==============================================================================
-# Pins to drive
+# Lifting
 # ==============================================================================
 
 # A changed pin may be served at the inputs of the base cell that drives
@@ -1153,6 +1159,18 @@ def forward(net):
     return pins, cells
 
 
+def buffered_loads(net):
+    result = set()
+    for name, pin in base.loads.get(net, []):
+        master, pins = base.instances[name]
+        outputs = [(p, n) for p, n in pins.items() if pin_direction(master, p) == "output"]
+        if len(outputs) == 1 and cell_function(master, outputs[0][0]) == ("var", pin):
+            result |= buffered_loads(outputs[0][1])
+        else:
+            result.add((name, pin))
+    return result
+
+
 changed_pins = {(name, pin): net for kind, name, pin, net, reason in changed if kind == "pin"}
 base_cones = {key: cone_nets(base, base.instances[key[0]][1][key[1]]) for key in changed_pins}
 new_cones = {key: cone_nets(new, net) for key, net in changed_pins.items()}
@@ -1179,9 +1197,12 @@ remaining = set(changed_pins)
 for _, net, pins, cells in candidates:
     if not pins <= remaining:
         continue
+    # The loads move one by one, so in the layout they need only hang on
+    # the net's buffer tree, which may hold loads of its buffered copies
+    # too. Synthesis buffers are seen through, since the flow removes them.
     name, pin = base.driver[net]
-    loads = set(base.loads.get(net, []))
-    if final_loads(final.instances[name][1][pin]) != loads:
+    loads = buffered_loads(net)
+    if not loads <= final_loads(final.instances[name][1][pin]):
         continue
     base_values = {}
     base_memo = {}
@@ -1203,6 +1224,10 @@ for _, net, pins, cells in candidates:
                 break
             rectify_refuted += 1
 
+
+# ==============================================================================
+# Targets
+# ==============================================================================
 
 # A lifted cell keeps an input whose base net is like the new one: of
 # equal structure, or of equal signature and leaves, which the proof of
@@ -1239,7 +1264,7 @@ for kind, name, pin, net, reason in changed:
     elif kind == "port":
         ports_changed.append((kind, name, pin, net, reason))
 for net, new_net, pins, cells in rectified:
-    for key in base.loads[net]:
+    for key in buffered_loads(net):
         targets[key] = new_net
         served[key] = set(pins)
 lifts = []
@@ -1278,6 +1303,10 @@ while True:
     if not lifted:
         break
 
+
+# ==============================================================================
+# Cone walk
+# ==============================================================================
 
 # A lifted cell's output takes the new function, so no cut may read it
 lifted_cells = {name for net, name, count in lifts}
@@ -1326,7 +1355,7 @@ def walk(entries):
 
 # A lifted pin whose new function is cut at the net that it already has
 # needs nothing, and is dropped
-rectified_loads = {key for net, new_net, pins, cells in rectified for key in base.loads[net]}
+rectified_loads = {key for net, new_net, pins, cells in rectified for key in buffered_loads(net)}
 entries = [("pin", name, pin, net, "rectified" if (name, pin) in rectified_loads else
             "changed" if served[(name, pin)] == {(name, pin)} else "lifted")
            for (name, pin), net in sorted(targets.items())] + ports_changed
@@ -1538,13 +1567,14 @@ with open(arguments.report, "w") as handle:
         handle.write("%s: net %s from %s to %s\n" % (name, net, old_pin, new_pin))
 
     handle.write("\nProofs\n\n")
-    handle.write("%-56s %6d\n" % ("base nets taken by proved function", sum(1 for v in proved.values() if v)))
-    handle.write("%-56s %6d\n" % ("candidates refuted and not taken", len(refuted)))
+    handle.write("%-56s %6d\n" % ("base nets taken by proved function", sum(1 for value in inputs if value[2] == "proved net")))
+    handle.write("%-56s %6d\n" % ("reuse candidates refuted", len(refuted)))
     handle.write("%-56s %6d\n" % ("rectification nets taken, each proved", len(rectified)))
     handle.write("%-56s %6d\n" % ("rectification candidates refuted", rectify_refuted))
     handle.write("%-56s %6d\n" % ("lifts to a driving base cell", len(lifts)))
     handle.write("%-56s %6d\n" % ("restructured pins judged unchanged", len(unproved)))
-    handle.write("%-56s %6s\n" % ("  of them proved unchanged", len(unproved) if arguments.prove_unchanged else "none"))
+    handle.write("%-56s %6d\n" % ("  of them proved unchanged (%s)" % (arguments.prove_unchanged or "none named"),
+                                      len(to_prove)))
 
     handle.write("\nCone cells of the changed netlist (%d, before remapping)\n\n" % len(cone_order))
     for master, count in sorted(histogram.items()):

@@ -159,6 +159,17 @@ if {$counted != $total} {
     }
     error "metal_map: [expr {$total - $counted}] cells of other types: [tee -q -s result.string select -list {*}$others]"
 }
+
+# Clusters that the layout stage can reach, from METAL_CLUSTERS. Each type
+# must fit in that many clusters' worth of its kind.
+if {[info exists ::env(METAL_CLUSTERS)] && $::env(METAL_CLUSTERS) ne ""} {
+    if {$clusters > $::env(METAL_CLUSTERS)} {
+        error "metal_map: the patch needs $clusters clusters by its scarcest type, $::env(METAL_CLUSTERS) are within reach"
+    }
+    puts "metal_map: fits in $::env(METAL_CLUSTERS) clusters"
+} else {
+    puts "metal_map: cluster reach not given (METAL_CLUSTERS), so not judged"
+}
 design -reset
 
 # ==============================================================================
@@ -184,8 +195,8 @@ design -reset
 # Patch in its context
 # ==============================================================================
 
-# The mapped patch, fed by the base's cones of its cut nets, against the
-# changed netlist's cones at every pin to drive
+# The base with the mapped patch in place, against the changed netlist at
+# every changed register pin and port
 read_liberty $model_lib
 read_verilog -noautowire $mapped_file
 read_verilog -noautowire $check_file

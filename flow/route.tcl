@@ -51,7 +51,8 @@ check_placement -verbose
 # ==============================================================================
 # Antennas
 # ==============================================================================
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+source flow/route_antennas.tcl
+repair_antennas_kept
 check_placement -verbose
 
 # ==============================================================================
@@ -73,7 +74,6 @@ check_placement -verbose
 # ==============================================================================
 # Detailed routing
 # ==============================================================================
-source flow/route_antennas.tcl
 route_with_antennas route $report_dir/6_route_drc.rpt $report_dir/6_route_antennas.rpt
 
 # Timing of the routed database comes from corner_timing.tcl, in sessions

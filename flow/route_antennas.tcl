@@ -21,6 +21,25 @@ proc set_gcell_grid {} {
     puts "gcell grid: x from $origin_x, [expr {([$die xMax] - $origin_x) / $step + 1}] lines of $step"
 }
 
+# Antenna repair adds diodes to kept nets too. dont_touch keeps the spare
+# clusters' tie nets and the revision nets from buffering and resizing, and a
+# diode does neither, but the repair stops on such a net (ODB-0373), so the
+# mark is lifted around it and set again.
+proc repair_antennas_kept {} {
+    global diode_cell
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept $net
+        }
+    }
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
+}
+
 # Diodes where the detailed routes still break the antenna rules, which
 # global routing only estimates, then the changed nets are routed again.
 # Fill makes way for the diodes and goes back after them.
@@ -36,7 +55,7 @@ proc route_with_antennas {label drc_report antenna_report} {
         puts "$label: antenna round $round, $antenna_nets nets"
         if {$antenna_nets == 0} break
         remove_fillers
-        repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+        repair_antennas_kept
         filler_placement $fill_cells
         global_connect
         set_gcell_grid
