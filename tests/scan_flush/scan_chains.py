@@ -107,7 +107,9 @@ def trace_chains(instances, aliases):
     for index in range(CHAIN_COUNT):
         port_of.setdefault(root(f"scan_out[{index}]", aliases), []).append(index)
 
-    scan_flops = {name for cell, name, pins in instances if SCAN_FLOP.match(cell)}
+    # Spare flops join no chain until a metal change uses one
+    scan_flops = {name for cell, name, pins in instances
+                  if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
     plain_flops = [name for cell, name, pins in instances if PLAIN_FLOP.match(cell)]
     if plain_flops:
         fail(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
