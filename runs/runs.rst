@@ -39,6 +39,7 @@ Area is the standard-cell and macro area over the core.
    16    DRAIN_BUSY ECO on release 1.2      GDS          +2.595    n/a       +0.101    0         0      48.3%
    17    release 1.3, fresh clone           GDS          +2.595    n/a       +0.101    0         0      48.3%
    18    ECO clock figure trials on 17      ECO          n/a       n/a       n/a       n/a       n/a    n/a
+   19    release 1.4 flow, first build      route        n/a       n/a       n/a       30        n/a    n/a
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
@@ -73,7 +74,9 @@ ECO in one run, in a fresh clone from an empty build folder. Its flow is run 16'
 with the mends of commits 66c382b and a5c191b, and its databases equal run 16's
 byte for byte. Run 18 took copies of run 17's build through five changed ECO
 stages, timed at ss in the functional mode only, and none reached the GDS or the
-sign-off command. The sign-off command
+sign-off command. Run 19 built release 1.4's flow in a fresh clone, was mended
+twice on the way and stopped in detailed routing with 30 met4 shorts at the
+histogram SRAMs' east edges, so it has no timing or sign-off figure. The sign-off command
 gives no total negative slack, so that column reads n/a for runs 05 to 17.
 runs/signoff.csv holds the figures of run 17 as the sign-off command recorded
 them.

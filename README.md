@@ -20,13 +20,28 @@ and the lanes, serializers and correction pipelines in the south band.
 
 ## State
 
-Release 1.3 is commit 5e0bdc1, release 1.2 plus one functional ECO: STATUS bit
-3, DRAIN_BUSY, which reads 1 while a drain is in progress (interface
-specification, sections 6.1 and 8.2, and change CR-1 of the design review). The
-change is patched into release 1.2's final database, which `make base` rebuilds
-from commit ff99d2d, so that every cell of release 1.2 keeps its place and its
-wiring except where the patch connects. The ECO also balances the ring's clock
-tree, which took the clk_cfg skew from 0.597 ns to 0.444 ns at ss.
+The working repository holds release 1.4's flow, which is not yet signed off.
+Release 1.4 is to be a new base built from the RTL by the full flow, with four
+metal revision tie cells behind IDENTITY bits 3:0 (still 0x7C50), 82 spare
+clusters of 25 cells placed before the clock trees, the outline fixed at release
+1.3's core, the ring balance and hold repair at ss and ff in both modes in the
+flow's own repair stage, the layer RC written once in flow/parasitics.tcl, and
+the routers' gcell lines moved off the site edges, which mends the DRT-1231 stops
+on scan-flop reset pins at their cause (implementation specification, sections
+8 and 12). Its first build, run 19, stopped in detailed routing with 30 met4
+shorts at the histogram SRAMs' east edges, whose cause is not traced, so no
+figure of release 1.4 past global routing exists (runs/19_release_1_4_flow.rst).
+The targets table below is still that of releases 1.2 and 1.3. The metal-only
+ECO of release 1.5 (change CR-3) is not on this branch.
+
+Release 1.3, the latest signed-off release, is commit 5e0bdc1, release 1.2 plus
+one functional ECO: STATUS bit 3, DRAIN_BUSY, which reads 1 while a drain is in
+progress (interface specification, sections 6.1 and 8.2, and change CR-1 of the
+design review). The change is patched into release 1.2's final database, which
+`make base` in that commit rebuilds from commit ff99d2d. `git checkout 5e0bdc1`
+and `THREADS=12 make signoff` in a clone rebuild release 1.3 whole. The ECO also
+balances the ring's clock tree, which took the clk_cfg skew from 0.597 ns to
+0.444 ns at ss.
 
 Release 1.3 was built by run 17: `SIGNOFF_RECORD=1 make signoff` in a fresh clone
 of commit 5e0bdc1, from an empty build folder, with twelve threads, which built
@@ -44,18 +59,17 @@ inside their limits. The rd_clk pin arrives at 3.314 ns at ss against 3.313 ns,
 and the clk_main to clk_adc crossing skew is 0.295 ns against 0.294 ns. They
 stand in signoff/pending as eco_rd_clk_pin and eco_crossing_skew, with their
 cause. runs/18_eco_clock_figures.rst traces them and records five trials of the
-ECO stages, none of which was taken into the flow, so the working repository's
-flow is still release 1.3's.
+ECO stages, none of which was taken into the flow.
 
 Release 1.2 is commit ff99d2d, built by run 15: `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of that commit, from an empty build folder, with twelve threads.
 Its sign-off command ended with `SIGNOFF PASS` on all 29 of its checks, its own
 checks with `signoff checks: 8 passed, 0 failed`, and `signoff run --release` on
 the same build with `SIGNOFF PASS tcspc_backend: 30 passed`. runs/15_release_1_2.rst
-records it. Release 1.2 stays buildable in two ways: `git checkout ff99d2d` and
-`make signoff` build it whole, and `make base` in any later commit rebuilds its
-final database under `build/base/tree/` from that commit's files, with twelve
-threads, and checks its final netlist and DEF against run 15's.
+records it. Release 1.2 stays buildable: `git checkout ff99d2d` and `THREADS=12
+make signoff` build it whole, and `make base` in commit 5e0bdc1 rebuilds its final
+database under `build/base/tree/` and checks its final netlist and DEF against
+run 15's.
 
 Release 1.1 is commit 2cd10cf (run 12), with `SIGNOFF PASS` from the sign-off
 command, also with `--release`. It misses the clk_main insertion cap (3.254 ns at
@@ -120,25 +134,21 @@ frame_control, drain, register_ring and the top level for STATUS bit 3 (commit
 
 The open items follow in order of work.
 
-1. The ECO's routing stops on reset pins of lane 15 without access points
-   (DRT-1231), on cells that the patch does not touch, three times in each
-   of runs 16 and 17, and each stop costs a session of pin access. The ring's balance
-   margin to the aim of 0.50 ns rests on one layout (0.444 ns in runs 16 and
-   17). The clk_main insertion delay keeps 0.08 ns under its cap and the rd_clk
-   pin 0.19 ns.
-2. The rd_clk pin and the clk_main to clk_adc crossing skew are 1 ps worse
-   than release 1.2's and stand in signoff/pending as eco_rd_clk_pin and
-   eco_crossing_skew. Four nets of the DRAIN_BUSY logic cross the rd_clk
-   forward relay's met3 run, and margin hold buffers of the ff repair sit beside
-   a serializer leaf and tap. The crossing came back to 0.294 ns in trials only
-   by giving up the ff hold margin on base paths (run 18).
+1. Release 1.4's detailed routing leaves 30 met4 shorts between signal wires
+   and the VGND rings at the east edges of the histogram SRAMs (run 19). The
+   ECO, repair, finish and sign-off stages of release 1.4 have not run, so the
+   ring balance and hold repair of the new repair stage, the clock figures and
+   the shifted grid's effect on a later ECO's routing are unmeasured.
+2. Release 1.3's rd_clk pin and clk_main to clk_adc crossing skew are 1 ps
+   worse than release 1.2's and stand in signoff/pending as eco_rd_clk_pin and
+   eco_crossing_skew (run 18).
 3. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views.
 4. The drain_status run cannot tell a drain status register one clk_main cycle
    late, which the specification's window allows, so three hand-made mutants of
-   it pass. The block of layer resistance and wire settings is written out in
-   each of cts.tcl, eco.tcl, hold.tcl, route.tcl and patch_repair.tcl.
+   it pass. Spare flops join no scan chain, so a bit that a metal change builds
+   from one is not scan tested (implementation specification, section 12.2).
 
 ## Tools
 
@@ -162,17 +172,14 @@ database and the scan flush through all 16 chains, and ends with a line
 
 The flow runs one stage per database under `build/tcspc_backend/`:
 
-    make base                                             # release 1.2's final database, rebuilt from commit ff99d2d
-    make synth patch repair finish                        # release 1.3: the new RTL patched into that base
-    make synth floorplan pdn place cts route eco          # the stages of a layout from scratch, THREADS=8 by default
+    make synth floorplan pdn place spares cts route eco repair finish   # the stages of the layout, THREADS=8 by default
     make signoff                                          # full sign-off and own checks, hours
     SIGNOFF_RECORD=1 make signoff                         # the same, writing runs/signoff.csv
     make views                                            # hand-off views and their checks
     make release                                          # make signoff, then make views
     make timing_summary RUN=NN RUN_COMMIT=HASH RUN_DATE=YYYY-MM-DD   # doc/timing.rst
 
-`make base` takes release 1.2's files from the repository's history with `git
-archive`, so it needs a clone, not an export of one commit. A stage is rebuilt
+A stage is rebuilt
 when the content of its inputs changes. `build/` is a working
 folder and is never committed. `make signoff` builds the GDS, runs the sign-off
 command with every check, then the project's own checks: the clock report in
