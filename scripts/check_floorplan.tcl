@@ -51,7 +51,7 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 # The outline is fixed: release 1.3's core, with 22 sites and 4 rows of die
 # margin. It was sized for 46% utilization, which should still hold to a point.
 set sizing_utilization 0.46
-set site_width [expr {[[[ord::get_db_tech] findLayer li1] getPitchX] / double($dbu)}]
+set site_width [expr {[[[$floorplan_db getTech] findLayer li1] getPitchX] / double($dbu)}]
 set margin_x   [expr {22 * $site_width}]
 set margin_y   [expr {4 * $row_height}]
 set outline_wrong {}
