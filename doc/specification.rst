@@ -325,7 +325,11 @@ lines lie on the met2 tracks, 0.23 um east of the site edges. On a site edge a
 line would cross the RESET_B pin of an sdfr* scan flop 55 nm before the pin's end,
 where no track and so no access point lies, and a later routing session could then
 stop on that pin (DRT-1231), as the ECO routing of release 1.3 did three times in
-each run.
+each run. Incremental global routing and antenna repair write the routing guides
+from the die origin again, so the guides are shifted onto the shifted grid before
+every detailed route. A guide off the grid covers two gcells in the detailed
+router's view, and in run 19 that let wires into the SRAMs' met4 ring columns,
+where 30 shorts were left.
 
 9. Power
 ========

@@ -61,9 +61,12 @@ proc trim_branch_driver {iterm} {
 set forward_lead_limit 1.30
 set forward_sum   0.0
 set forward_count 0
+# Spare flops' clocks are tied low until a metal change uses one, and read
+# -INF; the mean is taken over clocked registers only.
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || [string match *u_macro* [get_full_name $pin]]} continue
+    if {$arrival eq "" || [string match -nocase *inf $arrival]} continue
+    if {[string match *u_macro* [get_full_name $pin]]} continue
     set forward_sum [expr {$forward_sum + $arrival}]
     incr forward_count
 }

@@ -19,6 +19,35 @@ proc set_gcell_grid {} {
     $grid addGridPatternX $origin_x [expr {([$die xMax] - $origin_x) / $step + 1}] $step
     $grid addGridPatternY $origin_y [llength $lines_y] $step
     puts "gcell grid: x from $origin_x, [expr {([$die xMax] - $origin_x) / $step + 1}] lines of $step"
+    align_guides $origin_x $step
+}
+
+# global_route -end_incremental and repair_antennas write every net's guides
+# again from the die origin, whatever the origin of the first global route.
+# In run 19 the detailed router then read guides a fraction of a gcell off
+# its grid, each widened into the gcell beside it, and wires left in the
+# SRAM ring columns held met4 shorts to the end. A full global route from
+# the origin gives the same guides shifted by the origin, so guides off the
+# grid are shifted by it.
+proc align_guides {origin_x step} {
+    set moved 0
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {([$box xMin] - $origin_x) % $step == 0} continue
+            if {[$box xMin] % $step != 0} {
+                error "align_guides: guide of [$net getName] at x [$box xMin] is on neither grid"
+            }
+            set shifted [odb::Rect]
+            $shifted init [expr {[$box xMin] + $origin_x}] [$box yMin] [expr {[$box xMax] + $origin_x}] [$box yMax]
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $shifted [$guide isCongested]]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            $copy setIsJumper [$guide isJumper]
+            odb::dbGuide_destroy $guide
+            incr moved
+        }
+    }
+    puts "gcell grid: $moved guides shifted by $origin_x onto the grid"
 }
 
 # Antenna repair adds diodes to kept nets too. dont_touch keeps the spare
