@@ -75,7 +75,7 @@ proc slew_over_target {} {
         if {[llength $net] != 1} {
             error "eco: no net at $pin_name in the slew report"
         }
-        lappend over [list [get_full_name $net] $pin_name $slew]
+        lappend over [list [get_full_name $net] $pin_name $slew [sta::sta_to_db_net $net]]
     }
     return $over
 }
@@ -246,12 +246,11 @@ set_case_analysis 0 [get_ports test_mode]
 # drivers are sized up.
 set upsize_buffer sky130_fd_sc_hd__buf_12
 set upsized {}
+# The timer's net names drop the escapes of the database's names, so the
+# database net comes from the timer's net itself
 foreach entry [slew_over_target] {
-    set net [$block findNet [lindex $entry 0]]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} [lindex $entry 0]]]
-    }
-    if {$net eq "NULL"} {
+    set net [lindex $entry 3]
+    if {$net eq "NULL" || $net eq ""} {
         error "eco: no net [lindex $entry 0] in the database"
     }
     foreach iterm [$net getITerms] {
