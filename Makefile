@@ -60,7 +60,7 @@ SETTINGS := flow/settings.tcl
 # another session.
 define route_eco
 	route_input=$(1); for attempt in 1 2 3 4 5 6; do \
-	    route_log=$(LOGS)/$(3)_$$attempt.log; \
+	    route_log=$(LOGS)/$(3)_attempt_$$attempt.log; \
 	    ECO_ROUTE_INPUT=$$route_input ECO_ROUTE_OUTPUT=$(2) $(OPENROAD) flow/eco_route.tcl > $$route_log 2>&1 && break; \
 	    grep -q '^eco_route: retry' $$route_log && [ $$attempt -lt 6 ] || { tail -20 $$route_log; exit 1; }; \
 	    grep '^eco_route:' $$route_log; route_input=$(2)_retry; \
@@ -181,7 +181,7 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.hash
 	        || { grep '^eco:' $$log; tail -20 $$log; exit 1; }; \
 	    grep '^eco:' $$log; \
 	    grep -qE '^eco: round [0-9]+, (no net|[0-9]+ nets left) over the slew target' $$log && break; \
-	    $(call route_eco,7_eco_placed,7_eco,7_eco_route_$$round); \
+	    $(call route_eco,7_eco_placed,7_eco,7_eco_route_$${round}); \
 	    input=7_eco; \
 	done
 	EXTRACT_STAGE=7_eco EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl > $(LOGS)/7_eco_extract_fast.log 2>&1 \
