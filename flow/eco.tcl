@@ -263,6 +263,119 @@ foreach entry [slew_over_target] {
 }
 puts "eco: [llength $upsized] drivers sized up to $upsize_buffer"
 
+# A net whose loads lie beyond an SRAM is estimated straight over the macro,
+# where no buffer can stand, and routed round it. In the trial on run 19's
+# database the clock-gate enable net10485 ran 1.5 mm round page B of group 1
+# on met1 and met2 and gave 1.18 ns at its gates after every repair. Such a
+# net gets a repeater halfway along its global route, which drives the loads
+# beyond that point.
+set repeater_buffer  sky130_fd_sc_hd__buf_8
+set repeater_reach   20
+set repeater_index   0
+proc gcell_of {x y} {
+    return [list [expr {$x / 6900}] [expr {$y / 6900}]]
+}
+proc pin_gcell {iterm} {
+    set box [$iterm getBBox]
+    return [gcell_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc route_repeater {net} {
+    global block repeater_buffer repeater_reach repeater_index
+    set cells [dict create]
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set x [expr {[$box xMin] + 3450}]} {$x < [$box xMax]} {incr x 6900} {
+            for {set y [expr {[$box yMin] + 3450}]} {$y < [$box yMax]} {incr y 6900} {
+                dict set cells [gcell_of $x $y] 1
+            }
+        }
+    }
+    set driver ""
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![dict size $cells]} {
+        return 0
+    }
+
+    # Breadth-first walk of the route from the driver's gcell
+    set start [pin_gcell $driver]
+    dict set cells $start 1
+    set distance [dict create $start 0]
+    set parent   [dict create]
+    set queue    [list $start]
+    while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        lassign $cell ix iy
+        foreach next [list [list [expr {$ix + 1}] $iy] [list [expr {$ix - 1}] $iy] \
+                           [list $ix [expr {$iy + 1}]] [list $ix [expr {$iy - 1}]]] {
+            if {![dict exists $cells $next] || [dict exists $distance $next]} continue
+            dict set distance $next [expr {[dict get $distance $cell] + 1}]
+            dict set parent   $next $cell
+            lappend queue $next
+        }
+    }
+    set far      ""
+    set far_hops 0
+    foreach load $loads {
+        set cell [pin_gcell $load]
+        if {![dict exists $distance $cell]} continue
+        if {[dict get $distance $cell] > $far_hops} {
+            set far      $cell
+            set far_hops [dict get $distance $cell]
+        }
+    }
+    if {$far_hops < $repeater_reach} {
+        return 0
+    }
+
+    # Halfway point, and the loads beyond it
+    set half [expr {$far_hops / 2}]
+    set middle $far
+    while {[dict get $distance $middle] > $half} {
+        set middle [dict get $parent $middle]
+    }
+    set beyond {}
+    foreach load $loads {
+        set cell [pin_gcell $load]
+        if {[dict exists $distance $cell] && [dict get $distance $cell] > $half} {
+            lappend beyond $load
+        }
+    }
+    set name "slew_repeater_[incr repeater_index]"
+    while {[$block findInst $name] ne "NULL"} {
+        set name "slew_repeater_[incr repeater_index]"
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_buffer] $name]
+    set output   [odb::dbNet_create $block ${name}_net]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $output
+    foreach load $beyond {
+        $load disconnect
+        $load connect $output
+    }
+    lassign $middle ix iy
+    $repeater setLocation [expr {$ix * 6900 + 3450}] [expr {$iy * 6900 + 3450}]
+    $repeater setPlacementStatus PLACED
+    puts [format "eco: %s on %s, %d gcells from the driver to the farthest load, %d loads beyond gcell %d %d" \
+        $name [$net getName] $far_hops [llength $beyond] $ix $iy]
+    return 1
+}
+set repeated {}
+set repeater_count 0
+foreach entry [slew_over_target] {
+    set net [lindex $entry 3]
+    if {[$net getName] in $repeated} continue
+    lappend repeated [$net getName]
+    incr repeater_count [route_repeater $net]
+}
+puts "eco: $repeater_count route repeaters"
+
 legalize $legalized
 check_placement -verbose
 
