@@ -84,7 +84,10 @@ proc ring_span {name} {
 }
 
 # Highest tree cells whose every sink is before the floor. A branch that
-# its pads could carry past the ceiling is split into its own branches.
+# its pads could carry past the ceiling is split into its own branches. A
+# cell below which nothing splits gets the pads that fit under the ceiling:
+# in run 20 the earliest leaf, 0.644 ns before the latest sink, needed two
+# pads, had room for one and got none.
 proc ring_early_branches {name} {
     global ring_children ring_floor ring_ceiling ring_pad_least ring_pad_most
     set found {}
@@ -92,10 +95,13 @@ proc ring_early_branches {name} {
         lassign [ring_span [$child getName]] early late
         if {$early eq "" || $early >= $ring_floor} continue
         set count [expr {int(ceil(($ring_floor - $early) / $ring_pad_least))}]
-        if {$late < $ring_floor && $late + $count * $ring_pad_most <= $ring_ceiling} {
+        set room  [expr {int(floor(($ring_ceiling - $late) / $ring_pad_most))}]
+        if {$late < $ring_floor && $count <= $room} {
             lappend found [list $child $count]
-        } else {
+        } elseif {[llength [dict get $ring_children [$child getName]]]} {
             lappend found {*}[ring_early_branches [$child getName]]
+        } elseif {$late < $ring_floor && $room > 0} {
+            lappend found [list $child $room]
         }
     }
     return $found
