@@ -138,14 +138,14 @@ the plan as it stood.
    =====  ============================================  ========  ========================================  ========================
    ID     Failing case                                  Severity  Fix                                       Covered by
    =====  ============================================  ========  ========================================  ========================
-   MR-1   The floorplan computes the core from the      high      The outline is fixed at release 1.3's     run 19's floorplan
+   MR-1   The floorplan computes the core from the      high      The outline is fixed at release 1.3's     run 20's floorplan
           synthesized cell area at 46%, and release               core and die, and the flow reports the    report
           1.2's core width lies about 0.08 um under               utilization that results
           the next site. The DRAIN_BUSY logic and the             (implementation specification,
           revision cells widen the core by one site,              section 8.1).
           and the die of 7,214,279 um2 leaves the
           specification's die area goal.
-   MR-2   Spare outputs are left open and each          high      mcon counts among the masks that a        run 19's spare report
+   MR-2   Spare outputs are left open and each          high      mcon counts among the masks that a        run 20's spare report
           revision cell's HI output is unused, so none            metal change alters, and the base
           of these pins has an mcon. Using a spare or             brings no met1 stub up (implementation
           raising a revision bit needs a new contact              specification, section 12.3).

@@ -40,6 +40,7 @@ Area is the standard-cell and macro area over the core.
    17    release 1.3, fresh clone           GDS          +2.595    n/a       +0.101    0         0      48.3%
    18    ECO clock figure trials on 17      ECO          n/a       n/a       n/a       n/a       n/a    n/a
    19    release 1.4 flow, first build      route        n/a       n/a       n/a       30        n/a    n/a
+   20    release 1.4 flow, fresh clone      GDS          +1.685    n/a       +0.101    0         0      48.5%
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
@@ -47,8 +48,9 @@ The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
 06_eco_in_chain.rst, 07_second_eco_repair.rst, 08_clock_tree_structures.rst,
 09_release.rst, 10_forwarded_pads.rst, 11_eco_clock_repair.rst,
 12_release_1_1.rst, 13_clock_rows.rst, 14_ring_clock_root.rst,
-15_release_1_2.rst, 16_drain_busy_eco.rst, 17_release_1_3.rst and
-18_eco_clock_figures.rst. The rows of runs 03 to 17 that reached GDS or the ECO give the
+15_release_1_2.rst, 16_drain_busy_eco.rst, 17_release_1_3.rst,
+18_eco_clock_figures.rst, 19_release_1_4_flow.rst and 20_release_1_4_build.rst.
+The rows of runs 03 to 20 that reached GDS or the ECO give the
 sign-off command's figures, with setup and hold the worst over both modes and all
 corners. The failed first routing of run 03 stopped on output hold at the
 forwarded clocks. Run 04b gives only the checks that ran on the ECO's result, and
@@ -76,8 +78,11 @@ byte for byte. Run 18 took copies of run 17's build through five changed ECO
 stages, timed at ss in the functional mode only, and none reached the GDS or the
 sign-off command. Run 19 built release 1.4's flow in a fresh clone, was mended
 twice on the way and stopped in detailed routing with 30 met4 shorts at the
-histogram SRAMs' east edges, so it has no timing or sign-off figure. The sign-off command
-gives no total negative slack, so that column reads n/a for runs 05 to 17.
+histogram SRAMs' east edges, so it has no timing or sign-off figure. Run 20 built
+commit 2b48233 in a fresh clone through sign-off, which failed on electrical (one
+net at 1.18 ns of slew) while the own clock report failed on the clk_cfg skew at
+ss (0.674 ns). The sign-off command
+gives no total negative slack, so that column reads n/a for runs 05 to 20.
 runs/signoff.csv holds the figures of run 17 as the sign-off command recorded
 them.
 

@@ -17,6 +17,9 @@ gain-table access.
 The picture shows the routed layout of run 17 (release 1.3): the eight histogram
 pages in four quadrant columns at the north, the two gain macros in the gain row,
 and the lanes, serializers and correction pipelines in the south band.
+runs/spares.png marks the 82 spare clusters of release 1.4 on run 20's layout,
+drawn by scripts/layout_picture.py from the clusters that scripts/spare_places.tcl
+lists.
 
 ## State
 
@@ -28,11 +31,21 @@ clusters of 25 cells placed before the clock trees, the outline fixed at release
 flow's own repair stage, the layer RC written once in flow/parasitics.tcl, and
 the routers' gcell lines moved off the site edges, which mends the DRT-1231 stops
 on scan-flop reset pins at their cause (implementation specification, sections
-8 and 12). Its first build, run 19, stopped in detailed routing with 30 met4
-shorts at the histogram SRAMs' east edges, whose cause is not traced, so no
-figure of release 1.4 past global routing exists (runs/19_release_1_4_flow.rst).
-The targets table below is still that of releases 1.2 and 1.3. The metal-only
-ECO of release 1.5 (change CR-3) is not on this branch.
+8 and 12). Run 19 stopped in detailed routing with 30 met4 shorts at the histogram SRAMs'
+east edges. Their cause was routing guides written from the die origin by
+incremental global routing while the detailed router's grid starts 0.23 um east,
+and the guides are now shifted onto the grid before every detailed route. Run 20
+built commit 2b48233 in a fresh clone through the GDS and the sign-off step
+(runs/20_release_1_4_build.rst). Routing converged with no violation, and the
+sign-off command ended with `SIGNOFF FAIL` on electrical alone: a clock-gate
+enable routed 1.5 mm round an SRAM has 1.18 ns of slew at ss against 1.0. The
+own clock report failed on the clk_cfg skew at ss, 0.674 ns against 0.6, since
+the ring balance left the earliest leaf unpadded. Two mends made during run 20,
+a repeater halfway along the global route of such a net (commit e440dce) and the
+pads that fit for such a leaf (commit fedc83e), were tried on copies of the build
+only. The next release run is to be made from a commit that holds them. The
+targets table below is still that of releases 1.2 and 1.3. The metal-only ECO of
+release 1.5 (change CR-3) is not on this branch.
 
 Release 1.3, the latest signed-off release, is commit 5e0bdc1, release 1.2 plus
 one functional ECO: STATUS bit 3, DRAIN_BUSY, which reads 1 while a drain is in
@@ -134,11 +147,12 @@ frame_control, drain, register_ring and the top level for STATUS bit 3 (commit
 
 The open items follow in order of work.
 
-1. Release 1.4's detailed routing leaves 30 met4 shorts between signal wires
-   and the VGND rings at the east edges of the histogram SRAMs (run 19). The
-   ECO, repair, finish and sign-off stages of release 1.4 have not run, so the
-   ring balance and hold repair of the new repair stage, the clock figures and
-   the shifted grid's effect on a later ECO's routing are unmeasured.
+1. Release 1.4 is not signed off. Run 20 failed sign-off's electrical check on
+   net10485 (1.18 ns of slew at ss) and the own clock report on the clk_cfg
+   skew at ss (0.674 ns). The mends of commits e440dce and fedc83e have not been
+   through a full run. Run 20's lane_clk pin (3.281 ns) and shift port skew
+   (1.336 ns) came closer to their caps than release 1.3's and are not traced,
+   and its setup at ss in func fell to +1.685 ns from +2.595.
 2. Release 1.3's rd_clk pin and clk_main to clk_adc crossing skew are 1 ps
    worse than release 1.2's and stand in signoff/pending as eco_rd_clk_pin and
    eco_crossing_skew (run 18).
