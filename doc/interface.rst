@@ -158,9 +158,9 @@ The sync input is sampled on each clk_main edge. A sync event occurs at edge s
 when sync is sampled 1 at edge s and was sampled 0 at edge s-1. The coarse count
 C(c) of cycle c is 0 in cycle s+1 after a sync event at edge s, and otherwise
 C(c) = (C(c-1) + 1) mod L, where L is the laser period (LASER_PERIOD + 1, 1 to 256
-cycles). After the main reset the coarse count starts at 0. If the period is
-lowered while the count is at or above the new period, the count restarts at 0 in
-the next cycle.
+cycles). After a main reset the phase of the coarse count is free until the first
+sync event after the clear sweep. If the period is lowered while the count is at or
+above the new period, the count restarts at 0 in the next cycle.
 
 The page P(c) is 0 or 1. A sync event at edge s that is accepted (section 6.1)
 makes P(s+1) the other page. Page 0 is page A and page 1 is page B.
@@ -224,11 +224,13 @@ A sync event is accepted when acquisition is active and no drain is in progress.
 An accepted sync event swaps the pages, and the drain of the page that was being
 filled starts 32 clk_main cycles after the swap. A drain is in progress from the
 swap until the clk_main edge after the one at which its last word is transferred.
-A sync event while a drain is in progress is skipped: the pages do not swap,
-events keep their page, and the skip is counted. A sync event while acquisition is
-not active only restarts the coarse count. Every sync event restarts the coarse
-count. The ring's host sees whether a drain is in progress in STATUS bit 3,
-DRAIN_BUSY (section 8.2).
+A sync event at edge s is accepted or skipped by the state that holds from edge s,
+so a sync event at the edge at which a drain ends is accepted. A sync event while a
+drain is in progress is skipped: the pages do not swap, events keep their page,
+and the skip is counted. A sync event while acquisition is not active only restarts
+the coarse count, and is not counted as skipped even during a drain. Every sync
+event restarts the coarse count. The ring's host sees whether a drain is in
+progress in STATUS bit 3, DRAIN_BUSY (section 8.2).
 
 The 32 cycles cover the events of the old frame still in the pipeline, so a drain
 holds every event whose cycle came before the swap and no event whose cycle came
@@ -253,8 +255,10 @@ cleared to zero after it has been read, so the page is empty when the drain ends
    ============  ==========================================================
 
 The frame number counts accepted sync events since the main reset, so the first
-drain has frame number 1. The skipped-sync field counts sync events skipped since
-the previous drain began, and saturates at 65,535.
+drain has frame number 1. The frame number saturates at 65,535, as FRAMES does.
+The skipped-sync field counts the sync events skipped at the edges from the one at
+which the previous drain started (or from the main reset) to the one before the
+edge at which this drain starts, and saturates at 65,535.
 
 6.3 Readout handshake
 ---------------------
@@ -292,8 +296,8 @@ NOT_READY and REFUSED.
 
 The reply carries the request's command word with STATUS filled in, the request's
 address, and a data word. The data word of a successful read is the register's
-value. The data word of a write reply is the request's data word. The data word of
-any failed request is 0.
+value. The data word of a successful write's reply is the request's data word. The
+data word of any failed request is 0.
 
 .. table:: Status codes
 
@@ -312,9 +316,10 @@ any failed request is 0.
 The host sends a packet only after the reply of the previous one has ended. A
 packet whose command word arrives while a packet is outstanding is discarded
 whole, gets no reply, and is counted in DISCARDED. A packet is outstanding from
-its command word until the last word of its reply has left cfg_out. The reply
-latency depends on the register, and is at most 64 clk_cfg cycles when the main
-domain is running.
+its command word until the last word of its reply has left cfg_out. The last word
+leaves cfg_out at the clk_cfg edge after the one that drives it, and a command word
+sampled at that edge is accepted. The reply latency depends on the register, and is
+at most 64 clk_cfg cycles when the main domain is running.
 
 7.3 Ring reset
 --------------
@@ -360,12 +365,15 @@ These registers answer at once. Their reset values are set by the ring reset.
    0x0004   WINDOW_START_HIGH   RW    0x0000    bits 3:0: bits 19:16 of the window start
    0x0005   BIN_SHIFT           RW    0x000B    bits 3:0: right shift from time to bin
    0x0006   STATUS              R     (live)    bit 0 main in reset, bit 1 clear sweep busy,
-                                                bit 2 acquisition active, bit 3 DRAIN_BUSY
+                                                from the end of the main reset, bit 2
+                                                acquisition active, bit 3 DRAIN_BUSY
    0x0007   DISCARDED           R     0x0000    packets discarded, saturating at 0xFFFF
    =======  ==================  ====  ========  ==============================================
 
 Bits not named read 0 and ignore writes. A write to any of CONTROL to BIN_SHIFT
-reaches the main domain within eight clk_main cycles of the write's reply.
+reaches the main domain within eight clk_main cycles of the reply's command word.
+Events sampled up to 16 clk_main cycles before the change reaches the main domain
+may use the old or the new value at each step.
 
 The metal revision in IDENTITY bits 3:0 is 0 in this base, so IDENTITY reads
 0x7C50. A later fix made in the metal layers alone carries a revision of its own,
@@ -415,7 +423,7 @@ word that it uses after power-up.
 A gain table access is REFUSED when the CONTROL register's ACQUIRE bit is 1, or
 when the main domain has acquisition active or an event in its pipelines. It
 answers NOT_READY while the main domain is in reset or when the main domain is
-reset during the access.
+reset during the access. A write answered NOT_READY may or may not have been made.
 
 8.5 Lane registers
 ------------------
@@ -433,7 +441,7 @@ channel. Bits 13:12, 7:6 and 3 must be 0, and bit 2 may be 1 only for RATE.
    ==========  =========  ====  ========  ====================================================
 
 CHANNEL is reset by the ring reset. Its bits 14:12 read 0. A write reaches the lane
-within five lane_clk periods of its reply.
+within five lane_clk periods of the reply's command word.
 
 A RATE read with address bit 2 at 1 first takes a snapshot: the lane copies all
 four of its rate counters into its snapshot registers and clears the counters, and
@@ -466,7 +474,8 @@ and starts the clear sweep, which writes zero to every bin of both pages in 512
 clk_main cycles. rd_valid is 0 during the reset. The ring registers are kept. After
 the release, the ring sends its configuration to the main domain again without a
 ring write, and acquisition resumes after the clear sweep if the ACQUIRE bit is
-still 1. A ring request pending over the main reset ends with NOT_READY.
+still 1. A main-domain, gain table or RATE request pending over the main reset ends
+with NOT_READY, and CHANNEL and global accesses are served as usual.
 
 A ring reset alone returns the ring registers and the lane CHANNEL registers to
 their reset values. The main domain stops acquisition at the next conversion
@@ -476,7 +485,8 @@ access that the ring reset interrupts is either completed with the words that th
 ring held or not made at all. It never writes a gain word that the host did not
 send.
 
-The first packet after a ring reset may start four clk_cfg cycles after rst_cfg_n
+The command word of the first packet after a ring reset may be sampled at the
+first clk_cfg edge that comes four clk_cfg periods or more after rst_cfg_n
 is released. The first lane conversion after a
 main reset is sampled at the first lane_clk edge, and the first three are dropped
 (section 4.2). The readout port shows no word until a drain starts.
