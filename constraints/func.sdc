@@ -172,9 +172,14 @@ set_false_path -hold -from [get_clocks clk_cfg] -to $synchronizer_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from $main_clocks -to $synchronizer_inputs
 set_false_path -hold -from $main_clocks -to $synchronizer_inputs
 
-# Held words from the ring (configuration, main requests and lane channel
-# registers) are stable while their synchronized update strobe or request is
-# seen, so they need a bound and no hold check
+# Held words from the ring need a bound and no hold check, since none changes
+# within a clk_main cycle of the edge that takes it. The main domain takes the
+# configuration within three clk_main cycles of the ring's toggle, and
+# the ring changes it no sooner than one clk_cfg period after the toggle. The
+# request words and snap_take stay as they are while their request is high. A
+# lane takes its CHANNEL words only while the node's busy flag, synchronized on
+# clk_main, reads low, and the node raises that flag one clk_cfg period before
+# each change of the words.
 set_max_delay $crossing_bound -ignore_clock_latency -from $ring_held_words -to $main_clocks
 set_false_path -hold -from $ring_held_words -to $main_clocks
 

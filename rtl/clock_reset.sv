@@ -74,12 +74,12 @@ module clock_reset (
     end
   end
 
-  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
-      ring_running <= 1'b0;
-    end else begin
-      ring_running <= 1'b1;
-    end
+  // The ring's flag samples its reset net and has no asynchronous clear, so it
+  // changes only on clk_ring edges. The ring's state machines clear on it, and
+  // a ring reset then never changes the next value of a word that the main
+  // domain or a lane samples between two clk_ring edges.
+  always_ff @(posedge clk_ring) begin
+    ring_running <= ring_reset_n;
   end
 
   // ---------------------------------------------------------------------------

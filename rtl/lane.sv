@@ -25,6 +25,7 @@ module lane #(
 
   input  logic [3:0]                      channel_enable,
   input  logic [47:0]                     channel_low_limit,
+  input  logic                            channel_busy,
   input  logic                            config_update,
   input  logic                            snap_request,
   input  logic                            snap_take,
@@ -87,11 +88,26 @@ module lane #(
   // Channel configuration shadows
   // ---------------------------------------------------------------------------
 
+  logic        channel_busy_synced;
   logic        config_update_synced;
   logic        config_update_seen;
+  logic        config_toggled;
+  logic        config_pending;
   logic        config_load;
+  logic        config_taken;
   logic [3:0]  shadow_enable;
   logic [47:0] shadow_low_limit;
+
+  // On clk_main, so the flag is seen two to three clk_main cycles after it
+  // rises, well inside the clk_ring period by which it leads a change
+  synchronizer #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_channel_busy (
+    .clock    (clk_main),
+    .reset_n  (main_reset_n),
+    .data_in  (channel_busy),
+    .data_out (channel_busy_synced)
+  );
 
   synchronizer u_sync_config_update (
     .clock    (clk_adc),
@@ -100,19 +116,25 @@ module lane #(
     .data_out (config_update_synced)
   );
 
-  assign config_load = (config_update_synced != config_update_seen);
+  assign config_toggled = (config_update_synced != config_update_seen);
+  assign config_load    = (config_pending || config_toggled) && !channel_busy_synced;
 
-  // The seen flag leaves reset opposite to the synchronizer, so the shadows
-  // load the ring's settings at the first clk_adc edge after a main reset,
-  // three conversions before the first one that can be kept.
+  // A load is pending from the main reset and from each toggle, and is made
+  // at the first clk_adc edge at which the node's words are not about to
+  // change. Without a change under way that is the first edge after a main
+  // reset, three conversions before the first one that can be kept.
   always_ff @(posedge clk_adc or negedge main_reset_n) begin
     if (!main_reset_n) begin
-      config_update_seen <= 1'b1;
+      config_update_seen <= 1'b0;
+      config_pending     <= 1'b1;
+      config_taken       <= 1'b0;
       shadow_enable      <= 4'b1111;
       shadow_low_limit   <= '0;
     end else begin
       config_update_seen <= config_update_synced;
+      config_pending     <= (config_pending || config_toggled) && !config_load;
       if (config_load) begin
+        config_taken     <= 1'b1;
         shadow_enable    <= channel_enable;
         shadow_low_limit <= channel_low_limit;
       end
@@ -138,6 +160,7 @@ module lane #(
 
   assign kept = lane_valid
               && history_valid
+              && config_taken
               && in_range
               && shadow_enable[lane_channel]
               && (corrected[11:0] >= low_limit);

@@ -227,24 +227,30 @@ module register_ring (
   logic main_start;
   logic lane_write_done;
 
-  assign global_write = (state == STATE_DECODE)
+  assign global_write = ring_running
+                     && (state == STATE_DECODE)
                      && (space == SPACE_GLOBAL)
                      && global_valid
                      && packet_write
                      && global_writable;
 
-  assign main_start = (state == STATE_MAIN_START)
+  assign main_start = ring_running
+                   && (state == STATE_MAIN_START)
                    && !main_in_reset
                    && !main_request
                    && !main_acknowledge_sync;
 
-  assign lane_write_done = (state == STATE_CHAIN_WAIT)
+  assign lane_write_done = ring_running
+                        && (state == STATE_CHAIN_WAIT)
                         && chain_in_frame
                         && (chain_in_data[1:0] == STATUS_OK)
                         && lane_channel_write;
 
-  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  // The packet state clears on clk_ring edges while the ring is held, never
+  // asynchronously, since it selects and feeds the words that the main domain
+  // and the lanes sample
+  always_ff @(posedge clk_ring) begin
+    if (!ring_running) begin
       state          <= STATE_IDLE;
       packet_command <= 16'd0;
       packet_address <= 16'd0;
@@ -351,7 +357,8 @@ module register_ring (
         end
 
         STATE_REPLY_COMMAND: begin
-          state <= STATE_REPLY_ADDRESS;
+          reply_status <= status_out;
+          state        <= STATE_REPLY_ADDRESS;
         end
 
         STATE_REPLY_ADDRESS: begin
@@ -364,6 +371,34 @@ module register_ring (
       endcase
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Main reset during an access
+  // ---------------------------------------------------------------------------
+
+  // A main-domain, gain or RATE reply can be produced before the ring sees a
+  // main reset that met the access, and a RATE reply then still passes the
+  // nodes behind its lane. Any sight of the reset from decode to the reply
+  // turns the reply into NOT_READY.
+  logic main_access;
+  logic main_reset_met;
+  logic [1:0] status_out;
+
+  assign main_access = (space == SPACE_MAIN)
+                    || (space == SPACE_GAIN)
+                    || ((space == SPACE_LANE) && (packet_address[5:4] == 2'd1));
+
+  always_ff @(posedge clk_ring) begin
+    if (!ring_running || (state == STATE_IDLE)) begin
+      main_reset_met <= 1'b0;
+    end else if (main_in_reset && (state != STATE_ADDRESS) && (state != STATE_DATA)) begin
+      main_reset_met <= 1'b1;
+    end
+  end
+
+  assign status_out = (main_access && (main_reset_met || main_in_reset) && (reply_status != STATUS_NO_SUCH))
+                    ? STATUS_NOT_READY
+                    : reply_status;
 
   // ---------------------------------------------------------------------------
   // Discard counter
@@ -403,7 +438,7 @@ module register_ring (
     end else begin
       case (state)
         STATE_REPLY_COMMAND: begin
-          cfg_out_data  <= {packet_command[15:8], reply_status, packet_command[5:0]};
+          cfg_out_data  <= {packet_command[15:8], status_out, packet_command[5:0]};
           cfg_out_frame <= 1'b1;
         end
         STATE_REPLY_ADDRESS: begin
@@ -428,8 +463,8 @@ module register_ring (
 
   // Nodes see the address first, so a node can absorb a packet from its first
   // word and still pass every other packet with one cycle of delay
-  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  always_ff @(posedge clk_ring) begin
+    if (!ring_running) begin
       chain_out_data  <= 16'd0;
       chain_out_frame <= 1'b0;
     end else if ((state == STATE_DECODE) && (space == SPACE_LANE) && lane_valid) begin
@@ -478,14 +513,9 @@ module register_ring (
   logic ring_started;
   logic config_toggle;
 
-  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
-      ring_started           <= 1'b0;
-      main_in_reset_previous <= 1'b0;
-    end else begin
-      ring_started           <= ring_running;
-      main_in_reset_previous <= main_in_reset;
-    end
+  always_ff @(posedge clk_ring) begin
+    ring_started           <= ring_running;
+    main_in_reset_previous <= main_in_reset;
   end
 
   // Toggle after every configuration write, once after the ring reset and

@@ -195,23 +195,14 @@ module ring_bridge (
   // here only on a synchronized request
   always_ff @(posedge clk_main or negedge main_reset_n) begin
     if (!main_reset_n) begin
-      state           <= SERVE_IDLE;
-      request_write   <= 1'b0;
-      request_gain    <= 1'b0;
-      request_address <= 11'd0;
-      request_data    <= 16'd0;
-      result_status   <= STATUS_OK;
-      result_data     <= 16'd0;
-      gain_request    <= 2'd0;
+      state         <= SERVE_IDLE;
+      result_status <= STATUS_OK;
+      result_data   <= 16'd0;
     end else begin
       case (state)
         SERVE_IDLE: begin
           if (request_start) begin
-            request_write   <= main_request_write;
-            request_gain    <= main_request_gain;
-            request_address <= main_request_address;
-            request_data    <= main_request_data;
-            state           <= SERVE_DISPATCH;
+            state <= SERVE_DISPATCH;
           end
         end
 
@@ -225,14 +216,12 @@ module ring_bridge (
             result_status <= STATUS_REFUSED;
             state         <= SERVE_REPLY;
           end else begin
-            result_status             <= STATUS_OK;
-            gain_request[gain_select] <= 1'b1;
-            state                     <= SERVE_GAIN_WAIT;
+            result_status <= STATUS_OK;
+            state         <= SERVE_GAIN_WAIT;
           end
         end
 
         SERVE_GAIN_WAIT: begin
-          gain_request <= 2'd0;
           if (gain_done[gain_select]) begin
             result_data <= gain_select ? gain_read_data_1 : gain_read_data_0;
             state       <= SERVE_REPLY;
@@ -243,6 +232,27 @@ module ring_bridge (
           state <= SERVE_IDLE;
         end
       endcase
+    end
+  end
+
+  // The request copies and the gain request drive port 0 of a gain macro, so
+  // a main reset must not change them between clk_main edges. The copies have
+  // no reset and load only from the ring's held words, which stay as they are
+  // while the request is high. The gain request clears on clk_main edges.
+  always_ff @(posedge clk_main) begin
+    if (request_start) begin
+      request_write   <= main_request_write;
+      request_gain    <= main_request_gain;
+      request_address <= main_request_address;
+      request_data    <= main_request_data;
+    end
+  end
+
+  always_ff @(posedge clk_main) begin
+    if (!main_running || (state != SERVE_DISPATCH)) begin
+      gain_request <= 2'd0;
+    end else if (request_gain && !gain_refused) begin
+      gain_request[gain_select] <= 1'b1;
     end
   end
 

@@ -8,7 +8,6 @@ module ring_node #(
   parameter int RATE_COUNTER_WIDTH = 16
 ) (
   input  logic                            clk_ring,
-  input  logic                            ring_reset_n,
   input  logic                            ring_running,
 
   // Chain
@@ -22,6 +21,7 @@ module ring_node #(
   // Lane configuration held words
   output logic [3:0]                      channel_enable,
   output logic [47:0]                     channel_low_limit,
+  output logic                            channel_busy,
 
   // Snapshot handshake
   output logic                            snap_request,
@@ -86,13 +86,16 @@ module ring_node #(
                && (in_data[15:14] == 2'b11)
                && (in_data[11:8] == LANE_ADDRESS);
 
-  assign snap_start = (state == NODE_SNAP_START)
+  assign snap_start = ring_running
+                   && (state == NODE_SNAP_START)
                    && !main_in_reset
                    && !snap_request
                    && !snap_acknowledge_sync;
 
-  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  // The node clears on clk_ring edges while the ring is held, never
+  // asynchronously, since its state and fields feed the lane's held words
+  always_ff @(posedge clk_ring) begin
+    if (!ring_running) begin
       state        <= NODE_PASS;
       rate_access  <= 1'b0;
       channel      <= 2'd0;
@@ -175,8 +178,8 @@ module ring_node #(
   // ---------------------------------------------------------------------------
 
   // Replies are two words: the status with the frame bit, then the data
-  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  always_ff @(posedge clk_ring) begin
+    if (!ring_running) begin
       out_data  <= 16'd0;
       out_frame <= 1'b0;
     end else begin
@@ -205,14 +208,28 @@ module ring_node #(
   // Channel registers
   // ---------------------------------------------------------------------------
 
-  // Held words of the lane: cleared on clk_ring edges while the ring is held,
-  // never asynchronously, so they cannot change inside the lane's capture
-  // window after a config_update toggle
+  // Held words of the lane. A lane takes them only at an edge where the
+  // synchronized busy flag is low, and busy rises one clk_ring period before
+  // every change: the cycle before a write, and the first held cycle of a ring
+  // reset, whose clear follows one period later.
+  logic ring_was_running;
+  logic channel_write;
+  logic channel_clear;
+
+  assign channel_write = ring_running && (state == NODE_EXECUTE) && !rate_access && write;
+  assign channel_clear = !ring_running && !ring_was_running;
+
   always_ff @(posedge clk_ring) begin
-    if (!ring_running) begin
+    ring_was_running <= ring_running;
+    channel_busy     <= (ring_running && (state == NODE_DATA) && !rate_access && write)
+                     || (!ring_running && ring_was_running);
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (channel_clear) begin
       channel_enable    <= 4'b1111;
       channel_low_limit <= 48'd0;
-    end else if ((state == NODE_EXECUTE) && !rate_access && write) begin
+    end else if (channel_write) begin
       // The channel is decoded into constant field selects, because Yosys
       // writes a variable part-select on the left as a select that starts
       // below bit 0, which Verilator misreads for channels 1 to 3

@@ -247,6 +247,7 @@ module tcspc_backend #(
   for (genvar i = 0; i < 16; i++) begin : g_lane
     logic [3:0]                      channel_enable;
     logic [47:0]                     channel_low_limit;
+    logic                            channel_busy;
     logic                            snap_request;
     logic                            snap_take;
     logic                            snap_acknowledge;
@@ -271,6 +272,7 @@ module tcspc_backend #(
       .slot_code         (slot_code[12*i +: 12]),
       .channel_enable    (channel_enable),
       .channel_low_limit (channel_low_limit),
+      .channel_busy      (channel_busy),
       .config_update     (config_update),
       .snap_request      (snap_request),
       .snap_take         (snap_take),
@@ -283,7 +285,6 @@ module tcspc_backend #(
       .RATE_COUNTER_WIDTH (RATE_COUNTER_WIDTH)
     ) u_node (
       .clk_ring          (clk_ring),
-      .ring_reset_n      (ring_reset_n),
       .ring_running      (ring_running),
       .in_data           (chain_data[i]),
       .in_frame          (chain_frame[i]),
@@ -292,6 +293,7 @@ module tcspc_backend #(
       .main_in_reset     (main_in_reset),
       .channel_enable    (channel_enable),
       .channel_low_limit (channel_low_limit),
+      .channel_busy      (channel_busy),
       .snap_request      (snap_request),
       .snap_take         (snap_take),
       .snap_acknowledge  (snap_acknowledge),

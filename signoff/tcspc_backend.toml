@@ -118,8 +118,9 @@ scheme = "synchroniser"
 from   = ["g_lane[*].u_lane.snap_acknowledge_reg", "g_lane[*].u_node.snap_request_reg",
           "u_frame_control.acquisition_active_reg", "u_frame_control.drain_status_reg", "u_register_ring.config_update_reg",
           "u_register_ring.main_request_reg", "u_ring_bridge.clear_busy_status_reg",
+          "g_lane[*].u_node.channel_busy_reg",
           "u_ring_bridge.main_acknowledge_reg"]
-reason = "four-phase request and acknowledge levels, the configuration update toggle and status levels, each into a two-stage synchronizer"
+reason = "four-phase request and acknowledge levels, the configuration update toggle, the nodes' busy flags and status levels, each into a two-stage synchronizer"
 
 # Held words, captured only when their synchronized strobe or handshake says so
 [[crossing]]
@@ -142,7 +143,7 @@ reason = "reply words held while main_acknowledge is high, taken after the synch
 [[crossing]]
 scheme = "qualified"
 from   = ["g_lane[*].u_node.channel_enable[*]_reg", "g_lane[*].u_node.channel_low_limit[*]_reg"]
-reason = "channel settings held in the node and loaded by the lane on its synchronized config_update toggle"
+reason = "channel settings held in the node and loaded by the lane only while the node's busy flag, synchronized on clk_main, is low, and the flag rises one clk_cfg period before each change"
 
 [[crossing]]
 scheme = "qualified"
