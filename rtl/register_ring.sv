@@ -85,6 +85,9 @@ module register_ring (
   logic [1:0]  reply_status;
   logic [15:0] reply_value;
   logic [15:0] discarded;
+  logic        main_access;
+  logic        main_reset_met;
+  logic [1:0]  status_out;
 
   // ---------------------------------------------------------------------------
   // Metal revision
@@ -380,10 +383,6 @@ module register_ring (
   // main reset that met the access, and a RATE reply then still passes the
   // nodes behind its lane. Any sight of the reset from decode to the reply
   // turns the reply into NOT_READY.
-  logic main_access;
-  logic main_reset_met;
-  logic [1:0] status_out;
-
   assign main_access = (space == SPACE_MAIN)
                     || (space == SPACE_GAIN)
                     || ((space == SPACE_LANE) && (packet_address[5:4] == 2'd1));
