@@ -140,9 +140,14 @@ of the following hold, and dropped otherwise:
 * At least three lane_clk edges have passed since the main reset ended. The first
   three conversions sampled after a main reset are dropped, because their dithers
   were sent before the reset.
+* The lane has taken its channel settings from the ring since the main reset.
 
 After a main reset each lane takes its channel settings from the ring at the
 first lane_clk edge, so the first conversion that can be kept already uses them.
+Where a CHANNEL write to the lane, or the clear of a ring reset, changes those
+settings within about one clk_cfg period of that edge, the lane takes them after
+the change instead, up to four clk_cfg periods later. A lane takes either the old or
+the new settings of a change, never a mix.
 
 Each lane counts the kept events of each channel in a rate counter of
 RATE_COUNTER_WIDTH bits (12 in this design, 12 to 16 allowed), which saturates at
@@ -488,8 +493,8 @@ send.
 The command word of the first packet after a ring reset may be sampled at the
 first clk_cfg edge that comes four clk_cfg periods or more after rst_cfg_n
 is released. The first lane conversion after a
-main reset is sampled at the first lane_clk edge, and the first three are dropped
-(section 4.2). The readout port shows no word until a drain starts.
+main reset is sampled at the first lane_clk edge, and at least the first three are
+dropped (section 4.2). The readout port shows no word until a drain starts.
 
 10. Requests that meet
 ======================

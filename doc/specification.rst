@@ -239,13 +239,33 @@ the synchronizer flip-flops stay on the scan chains without clearing other
 flip-flops during shift. The phase counter is held at 0 during the main reset, so
 the main domain is released on phase 0.
 
+A register that the other side of a crossing samples, or that drives a gain
+macro's write port, never takes a next value that a reset changes between two
+clock edges, since a reset inside an edge's setup window could otherwise leave it
+with a mix of old and cleared bits. The ring's running flag therefore samples the
+synchronized ring reset on clk_ring edges and has no asynchronous clear. The ring
+entry and the nodes clear their state, packet words and chain words on clk_ring
+edges while it is low, and only the ring port's output words, the DISCARDED
+counter and the synchronizers clear asynchronously. The ring takes the first
+command word after a ring reset at the fourth clk_cfg edge after rst_cfg_n is
+released, or at the fifth when the first synchronizer stage misses the release.
+In the main domain the bridge's copies of the request words have no reset and
+load only from the ring's held words, which stay as they are while the request is
+high, and its gain request clears on clk_main edges. The reset path check
+(scripts/check_reset_paths.tcl) fails any timing path from a reset port through
+an asynchronous clear to such a register or to a gain macro's write port.
+
 The handshakes between clk_cfg and clk_main (configuration, gain access and main
 counters) and between clk_cfg and clk_adc (snapshots) use levels in four phases.
 Request, acknowledge and held words have no asynchronous reset. A receiver ignores a
 request after its reset until it has seen it low, and each side sees the other's
 reset through a synchronizer, so a reset of either side in any cycle of a
 handshake neither writes a gain word that the host did not send nor returns a
-cleared word as good data.
+cleared word as good data. A main-domain, gain or RATE reply can be produced
+before the ring sees a main reset that met the access, and a RATE reply then still
+passes the nodes behind its lane. The ring entry sets a flag whenever it sees the
+main reset from the access's decode to its reply, and a reply with the flag set,
+or with the reset seen at the reply, is NOT_READY with data word 0.
 
 The two modes are func and shift. In shift, test_mode and scan_en are 1 and
 clk_main runs at 50 ns. test_mode opens every clock gate and passes clk_main to the
@@ -266,8 +286,21 @@ launch register changes on another edge. rd_ready enters clk_rd flip-flops only,
 and the drain core reads clk_rd registers back in one cycle. The status levels
 (main domain running, clear sweep busy, acquisition active and drain busy) leave
 main-domain registers and enter two-stage synchronizers on the ring clock. The
-ring's held words are qualified by synchronized strobes, and the resets enter
-reset synchronizers.
+resets enter reset synchronizers.
+
+The ring's held words are taken only while they are steady, and the constraints
+bound their paths by one clk_main period with no hold check. The main domain takes
+the configuration words within three clk_main cycles of the ring's config_update
+toggle, and the ring changes them no sooner than one clk_cfg period after it. The
+request words and snap_take stay as they are while their request is high. A lane
+takes its node's CHANNEL words only at a clk_adc edge at which the node's
+channel_busy flag, synchronized on clk_main, reads low. The node raises the flag
+one clk_ring period before each change of those words, in the cycle before a write
+and in the first held cycle of a ring reset, whose clear follows one period later.
+The synchronized flag rises within three clk_main cycles, well inside that period,
+so no load falls within a clk_main cycle of a change. A load is pending from the
+main reset and from each config_update toggle, and the lane keeps no conversion
+before its first load after the main reset.
 
 8. Floorplan
 ============
