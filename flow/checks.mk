@@ -3,7 +3,7 @@
 # Integration, simulation and sign-off targets
 # ------------------------------------------------------------------------------
 
-.PHONY: ci sim_checks signoff timing_summary
+.PHONY: ci sim_checks check_reset_paths signoff timing_summary
 
 # Bench, mutants, coverage, the flow through placement and the early sign-off
 ci:
@@ -11,6 +11,13 @@ ci:
 
 sim_checks:
 	DIVIDER_NETLIST=$(BUILD)/4_place.v FOUR_STATE_NETLIST=$(BUILD)/1_synth.v scripts/run_sim_checks.sh
+
+# Reset paths into held words and gain write ports
+check_reset_paths: $(BUILD)/1_synth.v
+	@mkdir -p $(LOGS)
+	NETLIST=$(BUILD)/1_synth.v $(OPENROAD) -no_init scripts/check_reset_paths.tcl > $(LOGS)/check_reset_paths.log 2>&1 \
+	    || { cat $(LOGS)/check_reset_paths.log; exit 1; }
+	@sed -n '/^Endpoints with/,$$p' $(LOGS)/check_reset_paths.log
 
 # Every sign-off check on the final layout, then the project's own targets
 signoff: finish
