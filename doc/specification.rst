@@ -239,21 +239,27 @@ the synchronizer flip-flops stay on the scan chains without clearing other
 flip-flops during shift. The phase counter is held at 0 during the main reset, so
 the main domain is released on phase 0.
 
-A register that the other side of a crossing samples, or that drives a gain
-macro's write port, never takes a next value that a reset changes between two
-clock edges, since a reset inside an edge's setup window could otherwise leave it
-with a mix of old and cleared bits. The ring's running flag therefore samples the
+A ring word that the main domain or a lane samples never takes a next value that
+the ring reset changes between two clock edges, since a reset inside an edge's
+setup window could otherwise leave it with a mix of old and cleared bits. The ring's running flag therefore samples the
 synchronized ring reset on clk_ring edges and has no asynchronous clear. The ring
 entry and the nodes clear their state, packet words and chain words on clk_ring
 edges while it is low, and only the ring port's output words, the DISCARDED
 counter and the synchronizers clear asynchronously. The ring takes the first
 command word after a ring reset at the fourth clk_cfg edge after rst_cfg_n is
 released, or at the fifth when the first synchronizer stage misses the release.
-In the main domain the bridge's copies of the request words have no reset and
-load only from the ring's held words, which stay as they are while the request is
-high, and its gain request clears on clk_main edges. The reset path check
-(scripts/check_reset_paths.tcl) fails any timing path from a reset port through
-an asynchronous clear to such a register or to a gain macro's write port.
+In the main domain the bridge's copies of the request words and its gain request
+have no asynchronous reset, so a gain macro's write port changes only on clk_main
+edges while a ring write is enabled. The gain request clears on clk_main edges
+while the main domain is held. A main reset inside the setup window of the edge at
+which a request is taken can leave the copies with a mix of the previous and the
+new request's words, since the bridge's state and arming flag clear
+asynchronously, but the reset then holds the bridge idle, so no gain request is
+raised until a new request has loaded them whole. The reset path check
+(scripts/check_reset_paths.tcl, run by ``make check_reset_paths`` and by
+``make signoff``) fails any timing path from a reset port through an asynchronous
+clear to the data input of a ring word that the main domain or a lane samples, or
+to a gain macro's port 0 while a ring write is held enabled.
 
 The handshakes between clk_cfg and clk_main (configuration, gain access and main
 counters) and between clk_cfg and clk_adc (snapshots) use levels in four phases.

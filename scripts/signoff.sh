@@ -65,6 +65,10 @@ run_step sim_checks env DIVIDER_NETLIST=$design/final.v FOUR_STATE_NETLIST=$desi
 run_step check_floorplan env CHECK_PLACED=$design/final.odb CHECK_FLOORPLAN=$design/2_floorplan.odb \
     openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# No reset path into a sampled ring word or a gain macro's write port
+run_step check_reset_paths env NETLIST=$design/final.v \
+    openroad -no_splash -exit -no_init scripts/check_reset_paths.tcl
+
 # ==============================================================================
 # Verdict
 # ==============================================================================
