@@ -173,6 +173,7 @@ package tcspc_model_pkg;
     // Main reset windows
     longint  reset_assert  [$];
     longint  reset_release [$];
+    real     reset_instant [$];
 
     // Gain tables
     int      gain_value    [CHANNELS][SEGMENTS][2];
@@ -329,6 +330,7 @@ package tcspc_model_pkg;
     function void main_reset_assert(longint cycle, real instant);
       reset_assert.push_back(cycle);
       reset_release.push_back(NEVER);
+      reset_instant.push_back(instant);
       drain_state_change(instant, 1'b0);
       saved_register_max = maximum(maximum(frames, skipped_total),
                                    maximum(maximum(outside_high[0], outside_high[1]),
@@ -380,6 +382,18 @@ package tcspc_model_pkg;
     function bit main_reset_covers(longint time_from, longint time_to);
       foreach (reset_assert[i]) begin
         if ((reset_assert[i] + 4 * cfg_cycles <= time_from) && (reset_release[i] >= time_to)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // The ring sees a main reset two to three clk_cfg cycles late, so a reset
+    // asserted from the command word to three cycles before the reply's
+    // command word leaves NOT_READY as the only answer
+    function bit main_reset_in_request(real command_edge, real reply_edge);
+      foreach (reset_instant[i]) begin
+        if ((reset_instant[i] >= command_edge) && (reset_instant[i] < reply_edge - 3.0 * cfg_period)) begin
           return 1;
         end
       end
@@ -984,9 +998,11 @@ package tcspc_model_pkg;
     endfunction
 
     // Checks a reply and applies the request. Returns a fault text. capture is
-    // the instant of the clk_cfg edge after the one that sampled the data word.
+    // the instant of the clk_cfg edge after the one that sampled the data word,
+    // reply_edge that of the edge that sent the reply's command word.
     function string ring_end(int command, int address, int data, longint time_sent, longint time_reply,
-                             real capture, int reply_command, int reply_address, int reply_data);
+                             real capture, real reply_edge, int reply_command, int reply_address,
+                             int reply_data);
       bit    write;
       int    space;
       int    status;
@@ -1023,6 +1039,13 @@ package tcspc_model_pkg;
         2: ring_gain(address, write, time_sent, time_reply, allowed, value_low, value_high, value_any);
         default: ring_lane(address, write, time_sent, time_reply, allowed, value_low, value_high);
       endcase
+
+      // Main-domain, gain and RATE requests met by a main reset
+      if (allowed[STATUS_NOT_READY] && !allowed[STATUS_NO_SUCH] &&
+          main_reset_in_request(capture - 3.0 * cfg_period, reply_edge)) begin
+        allowed[STATUS_OK]      = 0;
+        allowed[STATUS_REFUSED] = 0;
+      end
 
       if (!allowed[status]) begin
         string names;

@@ -824,7 +824,8 @@ module tcspc_backend_tb;
                reply_words[0], reply_words[1], reply_words[2]);
     end
     fault = model.ring_end(outstanding_command, outstanding_address, outstanding_data, outstanding_sent,
-                           reply_cycle, outstanding_capture, reply_words[0], reply_words[1], reply_words[2]);
+                           reply_cycle, outstanding_capture, model_time(cfg_edge_time(reply_first_cfg)),
+                           reply_words[0], reply_words[1], reply_words[2]);
     if (fault != "") begin
       fail(fault);
     end
@@ -1761,6 +1762,65 @@ module tcspc_backend_tb;
     end
   endtask
 
+  // A request met by a main reset delay_cfg clk_cfg cycles after the edge
+  // that samples its command word. Odd delays hold the reset at its minimum
+  // length, even ones until the reply has ended.
+  task automatic reset_met_access(int address, bit write, int data, int delay_cfg, real delay_ns);
+    int status;
+    int value;
+    bit lost;
+    fork
+      ring_access(address, write, data, status, value, lost);
+      begin
+        wait (cfg_in_frame === 1'b1);
+        @(posedge clk_cfg);
+        wait_cfg(delay_cfg);
+        #(delay_ns);
+        main_reset_assert_now();
+        repeat (32) @(posedge clk_main);
+        if (delay_cfg % 2 == 0) begin
+          while (expect_reply) begin
+            @(posedge clk_main);
+          end
+        end
+        #(period_ns * 0.37);
+        main_reset_release_now();
+      end
+    join
+  endtask
+
+  // The same request met by a main reset in each clk_cfg cycle from its
+  // command word to one cycle past its reply, with the lanes counting
+  task automatic reset_sweep(int address, bit write);
+    int latency;
+    int value;
+    if (write) begin
+      ring_write_ok(address, $urandom % 65536);
+    end else begin
+      ring_read(address, value);
+    end
+    latency = int'(reply_first_cfg - request_last_cfg) + 2;
+    for (int k = 0; k <= latency + 1; k++) begin
+      // A RATE read without a snapshot returns the one taken just before
+      if ((address >= 16'hC000) && !(address & 4)) begin
+        ring_read(address | 4, value);
+      end
+      if (verbose) begin
+        $display("cycle %0d: main reset %0d clk_cfg cycles after the command word of 0x%04h", cycle, k, address);
+      end
+      reset_met_access(address, write, write ? int'($urandom % 65536) : 0, k, 3.0 + 13.1 * (k % 7));
+      while (edges_after_reset < 10) begin
+        @(posedge clk_main);
+      end
+      if (write) begin
+        ring_check(address);
+        check_gain_sentinels();
+      end
+    end
+    $display("main_reset: %s 0x%04h met by a main reset in %0d cycles", model.access_name(write), address,
+             latency + 2);
+  endtask
+
   task automatic test_main_reset();
     start_up();
     for (int i = 0; i < 16; i++) begin
@@ -1768,6 +1828,27 @@ module tcspc_backend_tb;
       gain_write(4 * i + i % 4, 8, 30500, 10 * i);
       gain_write(4 * i + i % 4, 2, 32000, 40 * i);
     end
+
+    // Requests met by a main reset, acquisition off and lane 0 counting
+    gain_write(0, 0, 16'h4321, 16'h1234);
+    gain_write(63, 15, 16'h7777, 16'h0777);
+    start_traffic(2, 60);
+    reset_sweep(lane_address(0, 1, 0, 1'b1), 1'b0);
+    reset_sweep(lane_address(0, 1, 0, 1'b0), 1'b0);
+    reset_sweep(16'h4001, 1'b0);
+    reset_sweep(gain_address(41, 11, 0), 1'b1);
+
+    // Every lane sends in the first conversions after a main reset, and the
+    // first three of them are dropped
+    start_traffic(1, 100);
+    wait_cycles(40);
+    main_reset_pulse(32, 2);
+    while (cycle < release_cycle + SWEEP_CYCLES + SWEEP_MARGIN + 60) begin
+      @(posedge clk_main);
+    end
+    quiet_lanes();
+    rate_check_all();
+
     set_config(199, 1000, 10);
     set_acquire(1'b1);
     start_traffic(2, 60);
