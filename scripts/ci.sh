@@ -38,7 +38,7 @@ run_step signoff_function \
     -j "$threads" --out build/signoff/ci_function
 grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' "$log_dir/signoff_function.log"
 
-run_step sim_rtl scripts/run_sim_checks.sh divider_phase four_state
+run_step sim_rtl scripts/run_sim_checks.sh divider_phase four_state reset_crossings
 
 # ==============================================================================
 # Flow through placement
