@@ -467,7 +467,20 @@ power. The sign-off command runs the bench on the RTL and the netlists, coverage
 mutants, equivalence, crossings, timing in both modes at the slow and fast corners,
 the layout checks, DRC and LVS. The project's own scripts cover the scan flush
 through every chain, a four-state reset simulation, the divider phase after reset
-and after scan, and the clock targets that the command does not measure.
+and after scan, and the clock targets that the command does not measure. A reset
+crossing simulation on the RTL asserts each reset at random points of the clock
+cycle during gain writes and CHANNEL writes, and fails when a gain macro's port 0
+changes between clk_main edges while a write is enabled, when the ring's request
+words change between clk_ring edges, or when a lane loads CHANNEL settings that
+changed within the clk_main cycle before. The reset path check of section 6 covers
+what a zero-delay simulation cannot show, a reset inside an edge's setup window.
+
+Four mutants of the reset logic survive the bench, since in zero-delay simulation
+they change nothing at the ports. They are a node's busy flag never raised for a
+write, the lane's toggle detector stuck, the lane's settings-taken flag left out of
+the main reset, and the ring's request words cleared while a request is held. The
+reset crossing simulation fails on the first, made by hand on one lane, and none of
+the four is tested at the ports.
 
 12. Metal changes
 =================

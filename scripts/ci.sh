@@ -45,6 +45,7 @@ run_step sim_rtl scripts/run_sim_checks.sh divider_phase four_state reset_crossi
 # ==============================================================================
 run_step flow_place make place THREADS="$threads"
 run_step check_floorplan make check_floorplan THREADS="$threads"
+run_step check_reset_paths make check_reset_paths THREADS="$threads"
 
 run_step signoff_early \
     signoff run signoff/tcspc_backend.toml --early build/tcspc_backend/4_place.odb \
