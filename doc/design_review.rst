@@ -11,7 +11,9 @@ ordinary operation, limits with errors and mode changes, and the timing and cloc
 budgets. A second review of the plan followed and gave five more cases, and the plan
 for release 1.4's metal revision, spare cells and fixed outline was later reviewed
 against the requirements, the interface specification and the flow of release 1.3.
-Every finding below comes with a failing case that was worked through by hand. The
+Every finding of sections 2 to 5 comes with a failing case that was worked through
+by hand, and each defect of section 6 with a test that fails on the RTL before its
+mend. The
 fix is now part of the specification, and the last column names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
@@ -151,4 +153,36 @@ the plan as it stood.
           raising a revision bit needs a new contact              specification, section 12.3).
           below met1, on a mask that a change list of
           met1 to met3 does not name.
+   =====  ============================================  ========  ========================================  ========================
+
+6. Reset defects found after release
+====================================
+
+Three defects of release 1.4's RTL lay where a reset or a ring word crosses
+between clock domains. Each is listed below with its mend and the test that fails
+on the RTL before the mend.
+
+.. table:: Reset defects
+
+   =====  ============================================  ========  ========================================  ========================
+   ID     Failing case                                  Severity  Fix                                       Covered by
+   =====  ============================================  ========  ========================================  ========================
+   RD-1   A RATE read met by a main reset 9 to 18       medium    The ring entry sets a flag whenever it    bench run
+          clk_cfg cycles after its data word answers              sees the main reset from the decode of a  ``main_reset``, which
+          OK with the count, since the node takes the             main-domain, gain or RATE access to its   meets each such access
+          lane's acknowledge before the ring sees the             reply, and such a reply is NOT_READY      with a main reset in
+          reset and the ring entry copies its status.             with data word 0.                         every clk_cfg cycle
+   RD-2   A reset inside the setup window of a gain     high      The bridge's request copies and gain      reset crossing
+          write's edge changes the gain macro's                   request have no asynchronous reset. The   simulation, and the
+          address or data while the write is                      ring's running flag samples its reset on  reset path check for
+          enabled, or mixes the ring's request words,             clk_ring edges and the ring clears on it  the setup window
+          and writes a word that the host did not                 (implementation specification,
+          send.                                                   section 6).
+   RD-3   A CHANNEL write landing within a clk_main     medium    The node raises channel_busy one clk_cfg  reset crossing
+          cycle before a lane's first clk_adc edges               period before every change of its words,  simulation, which
+          after a main reset, or a ring reset clear               and a lane loads only while the flag,     writes CHANNEL across
+          near a lane's load, makes the lane take a               synchronized on clk_main, is low, and     the end of a main reset
+          mix of old and new settings.                            keeps no conversion before its first      and across a ring reset
+                                                                  load (implementation specification,
+                                                                  section 7).
    =====  ============================================  ========  ========================================  ========================
