@@ -13,9 +13,8 @@ for release 1.4's metal revision, spare cells and fixed outline was later review
 against the requirements, the interface specification and the flow of release 1.3.
 Every finding of sections 2 to 5 comes with a failing case that was worked through
 by hand, and each defect of section 6 with a test that fails on the RTL before its
-mend. The
-fix is now part of the specification, and the last column names the testbench run
-(``+test=NAME``) or flow run that covers it.
+mend. The fix is now part of the specification, and the last column names the
+testbench run (``+test=NAME``), simulation, check or flow run that covers it.
 
 2. Findings of the first review
 ===============================
