@@ -189,14 +189,26 @@ def trace_chains(instances, aliases):
 # ==============================================================================
 
 def reset_nets(instances, aliases):
-    """Every net on an asynchronous reset or set pin, and the two reset
+    """Every net on an asynchronous reset or set pin of a flop other than a
+    spare, and the two reset
     outputs of clock_reset: the output of the one gate that the last
     synchronizer stage feeds, or that stage's own net if it feeds reset pins
     directly."""
+    tie_nets = {root(pins["LO"], aliases) for cell, name, pins in instances
+                if cell.startswith("sky130_fd_sc_hd__conb_") and "LO" in pins}
     nets = set()
+    held_spares = 0
     for cell, name, pins in instances:
         for pin in RESET_PINS & pins.keys():
-            nets.add(root(pins[pin], aliases))
+            net = root(pins[pin], aliases)
+            # Spare flops join no chain and are held in reset by their
+            # cluster's tie, which a metal change reconnects
+            if name.startswith("spare_"):
+                if net not in tie_nets:
+                    fail(f"spare flop {name} has {pin} on {net}, not on a tie")
+                held_spares += 1
+                continue
+            nets.add(net)
 
     outputs = {}
     for label, source in (("main_reset_n", "u_clock_reset.main_reset_sync_n"),
@@ -217,7 +229,7 @@ def reset_nets(instances, aliases):
             fail(f"{label}: no net {source}, or it reaches no reset pin")
         outputs[label] = gates[0] if gates else source
         nets.add(outputs[label])
-    return sorted(nets), outputs
+    return sorted(nets), outputs, held_spares
 
 
 # ==============================================================================
@@ -260,12 +272,13 @@ def main():
 
     instances, aliases = read_netlist(arguments.netlist)
     chains, flop_count = trace_chains(instances, aliases)
-    nets, outputs = reset_nets(instances, aliases)
+    nets, outputs, held_spares = reset_nets(instances, aliases)
     write_include(arguments.include, chains, flop_count, nets, outputs)
 
     lengths = [len(members) for members, inverted in chains]
     print(f"scan_chains: {flop_count} scan flops in {len(chains)} chains of "
           f"{min(lengths)} to {max(lengths)}, {len(nets)} reset nets, "
+          f"{held_spares} spare flop reset pins on their ties, "
           f"main_reset_n is {outputs['main_reset_n']}, ring_reset_n is {outputs['ring_reset_n']}")
     for index, (members, inverted) in enumerate(chains):
         print(f"chain {index:2d}: {len(members):5d} flops{' inverted' if inverted else ''}, "
