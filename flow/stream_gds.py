@@ -73,6 +73,29 @@ if orphans:
 if not vias:
     sys.exit("stream_gds: the layout holds no vias, so the LEF was not read")
 
+# ==============================================================================
+# Nitride poly cut gaps
+# ==============================================================================
+
+# Some cells' NPC reaches their edge beside a notch in a neighbour's, and the
+# abutted shapes leave a gap under the 0.27 um spacing of rule npc.2, which the
+# kit's deck asks to merge by hand (o21ai_1 beside and2_0 leaves 0.16 um). Each
+# such gap is filled with the box between its two edges in the top cell.
+npc_spacing = round(0.27 / output.dbu)
+npc_layer = output.layer(95, 20)
+npc = db.Region(top.begin_shapes_rec(npc_layer)).merged()
+gaps = npc.space_check(npc_spacing, False, db.Metrics.Projection)
+for pair in gaps.each():
+    box = pair.bbox()
+    top.shapes(npc_layer).insert(box)
+    print(f"stream_gds: NPC gap filled at {box.left * output.dbu:.3f}, {box.bottom * output.dbu:.3f} "
+          f"to {box.right * output.dbu:.3f}, {box.top * output.dbu:.3f}")
+npc = db.Region(top.begin_shapes_rec(npc_layer)).merged()
+left = npc.space_check(npc_spacing).count() + npc.width_check(npc_spacing).count()
+if left:
+    sys.exit(f"stream_gds: {left} NPC spacing or width errors after the gap fill")
+print(f"stream_gds: {gaps.count()} NPC gaps filled")
+
 output.write(gds_file)
 print(f"stream_gds: {gds_file} with {output.cells()} cells, {len(vias)} via cells")
 
