@@ -41,6 +41,7 @@ Area is the standard-cell and macro area over the core.
    18    ECO clock figure trials on 17      ECO          n/a       n/a       n/a       n/a       n/a    n/a
    19    release 1.4 flow, first build      route        n/a       n/a       n/a       30        n/a    n/a
    20    release 1.4 flow, fresh clone      GDS          +1.685    n/a       +0.101    0         0      48.5%
+   21    reset defect mends, full flow      GDS          +1.505    n/a       +0.101    0         0      48.55%
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
@@ -49,8 +50,8 @@ The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
 09_release.rst, 10_forwarded_pads.rst, 11_eco_clock_repair.rst,
 12_release_1_1.rst, 13_clock_rows.rst, 14_ring_clock_root.rst,
 15_release_1_2.rst, 16_drain_busy_eco.rst, 17_release_1_3.rst,
-18_eco_clock_figures.rst, 19_release_1_4_flow.rst and 20_release_1_4_build.rst.
-The rows of runs 03 to 20 that reached GDS or the ECO give the
+18_eco_clock_figures.rst, 19_release_1_4_flow.rst, 20_release_1_4_build.rst and
+21_reset_defects.rst. The rows of runs 03 to 21 that reached GDS or the ECO give the
 sign-off command's figures, with setup and hold the worst over both modes and all
 corners. The failed first routing of run 03 stopped on output hold at the
 forwarded clocks. Run 04b gives only the checks that ran on the ECO's result, and
@@ -81,9 +82,11 @@ twice on the way and stopped in detailed routing with 30 met4 shorts at the
 histogram SRAMs' east edges, so it has no timing or sign-off figure. Run 20 built
 commit 2b48233 in a fresh clone through sign-off, which failed on electrical (one
 net at 1.18 ns of slew) while the own clock report failed on the clk_cfg skew at
-ss (0.674 ns). The sign-off command
-gives no total negative slack, so that column reads n/a for runs 05 to 20.
-runs/signoff.csv holds the figures of run 17 as the sign-off command recorded
+ss (0.674 ns). Run 21 built the mends of three reset defects from commit e16262c
+in a fresh clone, and its sign-off at commit 9e9cf12, on the same build, ended
+with SIGNOFF PASS and every own check passing. The sign-off command gives no
+total negative slack, so that column reads n/a for runs 05 to 21.
+runs/signoff.csv holds the figures of run 21 as the sign-off command recorded
 them.
 
-runs/layout.png is drawn by scripts/layout_picture.py from run 17's final.gds.
+runs/layout.png is drawn by scripts/layout_picture.py from run 21's final.gds.

@@ -14,155 +14,130 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 17 (release 1.3): the eight histogram
-pages in four quadrant columns at the north, the two gain macros in the gain row,
-and the lanes, serializers and correction pipelines in the south band.
-runs/spares.png marks the 82 spare clusters of release 1.4 on run 20's layout,
-drawn by scripts/layout_picture.py from the clusters that scripts/spare_places.tcl
-lists.
+The picture shows the routed layout of run 21: the eight histogram pages in four
+quadrant columns at the north, the two gain macros in the gain row, and the lanes,
+serializers and correction pipelines in the south band. runs/spares.png marks the
+82 spare clusters of release 1.4's flow on run 20's layout, drawn by
+scripts/layout_picture.py from the clusters that scripts/spare_places.tcl lists.
 
 ## State
 
-The working repository holds release 1.4's flow, which is not yet signed off.
-Release 1.4 is to be a new base built from the RTL by the full flow, with four
-metal revision tie cells behind IDENTITY bits 3:0 (still 0x7C50), 82 spare
-clusters of 25 cells placed before the clock trees, the outline fixed at release
-1.3's core, the ring balance and hold repair at ss and ff in both modes in the
-flow's own repair stage, the layer RC written once in flow/parasitics.tcl, and
-the routers' gcell lines moved off the site edges, which mends the DRT-1231 stops
-on scan-flop reset pins at their cause (implementation specification, sections
-8 and 12). Run 19 stopped in detailed routing with 30 met4 shorts at the histogram SRAMs'
-east edges. Their cause was routing guides written from the die origin by
-incremental global routing while the detailed router's grid starts 0.23 um east,
-and the guides are now shifted onto the grid before every detailed route. Run 20
-built commit 2b48233 in a fresh clone through the GDS and the sign-off step
-(runs/20_release_1_4_build.rst). Routing converged with no violation, and the
-sign-off command ended with `SIGNOFF FAIL` on electrical alone: a clock-gate
-enable routed 1.5 mm round an SRAM has 1.18 ns of slew at ss against 1.0. The
-own clock report failed on the clk_cfg skew at ss, 0.674 ns against 0.6, since
-the ring balance left the earliest leaf unpadded. Two mends made during run 20,
-a repeater halfway along the global route of such a net (commit e440dce) and the
-pads that fit for such a leaf (commit fedc83e), were tried on copies of the build
-only. The next release run is to be made from a commit that holds them. The
-targets table below is still that of releases 1.2 and 1.3. The metal-only ECO of
-release 1.5 (change CR-3) is not on this branch.
+The working repository holds release 1.4's flow with the mends of three reset
+defects at the ring, main-domain and lane boundaries (design review, section 6).
+A RATE read met by a main reset now answers NOT_READY, no reset changes a gain
+macro's write port or a ring word that another domain samples between clock
+edges, and a lane takes its CHANNEL settings only while its node's synchronized
+busy flag is low (implementation specification, sections 6 and 7). The interface
+specification also states thirteen behaviours that it left open, stated twice or
+stated wrongly before.
 
-Release 1.3, the latest signed-off release, is commit 5e0bdc1, release 1.2 plus
-one functional ECO: STATUS bit 3, DRAIN_BUSY, which reads 1 while a drain is in
-progress (interface specification, sections 6.1 and 8.2, and change CR-1 of the
-design review). The change is patched into release 1.2's final database, which
-`make base` in that commit rebuilds from commit ff99d2d. `git checkout 5e0bdc1`
-and `THREADS=12 make signoff` in a clone rebuild release 1.3 whole. The ECO also
-balances the ring's clock tree, which took the clk_cfg skew from 0.597 ns to
-0.444 ns at ss.
+Run 21 built the mended RTL of commit e16262c with the full flow in a fresh
+clone, with twelve threads from an empty build folder, and its sign-off at commit
+9e9cf12 on that build ended with `SIGNOFF PASS tcspc_backend: 28 passed` and the
+own checks with `signoff checks: 9 passed, 0 failed`
+(runs/21_reset_defects.rst). Commits after 9e9cf12 change the README and the run
+records only. Run 21 is the latest layout that is signed off, and the targets
+table below is its. It is not a release. `signoff run --release`, `make views`
+and `make timing_summary` were not run on it, so doc/timing.rst and the hand-off
+views still come from release 1.3.
 
-Release 1.3 was built by run 17: `SIGNOFF_RECORD=1 make signoff` in a fresh clone
-of commit 5e0bdc1, from an empty build folder, with twelve threads, which built
-the base and the ECO in one run. Its sign-off command ended with `SIGNOFF PASS`
-on 30 checks, frozen among them, its own checks with `signoff checks: 8
-passed, 0 failed`, and `signoff run --release` on the same build with `SIGNOFF
-PASS tcspc_backend: 31 passed`. `make views` on the same build passed its checks, and
-doc/timing.rst is generated from run 17. runs/17_release_1_3.rst records it.
-Run 16 was the same flow's first run, in the working repository, and
-runs/16_drain_busy_eco.rst gives the causes behind each step of the ECO. Run
-17's databases equal run 16's byte for byte.
+The flow of release 1.4 builds a new base from the RTL, with four metal revision
+tie cells behind IDENTITY bits 3:0 (still 0x7C50), 82 spare clusters placed
+before the clock trees, the outline fixed at release 1.3's core, the ring balance
+and hold repair at ss and ff in both modes in the flow's own repair stage, and
+the routers' gcell lines moved off the site edges (implementation specification,
+sections 8 and 12). The metal-only ECO of release 1.5 (change CR-3) is not on
+this branch.
 
-Two clock figures of release 1.3 are 1 ps worse than release 1.2's, though far
-inside their limits. The rd_clk pin arrives at 3.314 ns at ss against 3.313 ns,
-and the clk_main to clk_adc crossing skew is 0.295 ns against 0.294 ns. They
-stand in signoff/pending as eco_rd_clk_pin and eco_crossing_skew, with their
-cause. runs/18_eco_clock_figures.rst traces them and records five trials of the
-ECO stages, none of which was taken into the flow.
+Release 1.3, the latest release, is commit 5e0bdc1, release 1.2 plus one
+functional ECO: STATUS bit 3, DRAIN_BUSY (interface specification, sections 6.1
+and 8.2, and change CR-1 of the design review). `git checkout 5e0bdc1` and
+`THREADS=12 make signoff` in a clone rebuild it whole, base and ECO. Its ECO
+scripts and base digests are also kept under eco/release_1_3/, outside the build
+and CI, and they run from flow/ at that commit. Run 17 built it in a fresh clone
+and ended with `SIGNOFF PASS` on 30 checks, `signoff checks: 8 passed, 0 failed`
+and `SIGNOFF PASS tcspc_backend: 31 passed` with `--release`
+(runs/17_release_1_3.rst).
 
-Release 1.2 is commit ff99d2d, built by run 15: `SIGNOFF_RECORD=1 make signoff`
-in a fresh clone of that commit, from an empty build folder, with twelve threads.
-Its sign-off command ended with `SIGNOFF PASS` on all 29 of its checks, its own
-checks with `signoff checks: 8 passed, 0 failed`, and `signoff run --release` on
-the same build with `SIGNOFF PASS tcspc_backend: 30 passed`. runs/15_release_1_2.rst
-records it. Release 1.2 stays buildable: `git checkout ff99d2d` and `THREADS=12
-make signoff` build it whole, and `make base` in commit 5e0bdc1 rebuilds its final
-database under `build/base/tree/` and checks its final netlist and DEF against
-run 15's.
-
-Release 1.1 is commit 2cd10cf (run 12), with `SIGNOFF PASS` from the sign-off
-command, also with `--release`. It misses the clk_main insertion cap (3.254 ns at
-ss against 3.0), so its own checks end with `signoff checks: 5 passed, 3 failed`.
-Release 1.0 is commit d777df3 (run 09), whose sign-off command failed on slack,
-clocks and electrical.
+Release 1.2 is commit ff99d2d, built by run 15, with `SIGNOFF PASS` on all 29 of
+its checks, also with `--release` (runs/15_release_1_2.rst). `git checkout
+ff99d2d` and `THREADS=12 make signoff` build it whole. Release 1.1 is commit
+2cd10cf (run 12), which misses the clk_main insertion cap in its own checks, and
+release 1.0 is commit d777df3 (run 09), whose sign-off failed.
 
 ## Targets and results
 
-The table below holds the specification's targets against release 1.2 (run 15,
-commit ff99d2d) and release 1.3 (run 17, commit 5e0bdc1). The sign-off figures
-come from the sign-off command, the clock figures from scripts/clock_report.tcl
-in the same run on the sign-off parasitics. Figures that rest on the SRAM's
-typical-only Liberty view are estimates. The result column judges run 17.
+The table below holds the specification's targets against release 1.3 (run 17,
+commit 5e0bdc1) and run 21 (built from commit e16262c, signed off at commit
+9e9cf12). The sign-off figures come from the sign-off command, the clock figures
+from scripts/clock_report.tcl in the same run on the sign-off parasitics. Figures
+that rest on the SRAM's typical-only Liberty view are estimates. The result
+column judges run 21.
 
-| Target | Specification | Run 15 (release 1.2) | Run 17 (release 1.3) | Result |
+| Target | Specification | Run 17 (release 1.3) | Run 21 | Result |
 |---|---|---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.617 ns func, +6.699 ns shift | +2.595 ns func, +6.698 ns shift | met |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.032 ns at ff in func, +0.043 ns in shift | +0.103 ns at ff in func, +0.101 ns in shift | met |
-| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.176 ns in shift, 0.197 ns for clk_main in func | 1.172 ns in shift, 0.197 ns for clk_main in func | met |
-| slew and load | 1.0 ns and the cells' and SRAM's load limits | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | met |
-| clock-pin slew at typical | <= 150 ps | 133.8 ps | 133.8 ps | met |
-| insertion delay, clk_main sinks | <= 3.0 ns | 2.919 ns at ss | 2.919 ns at ss | met |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.313 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.314 ns | met |
-| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.597 ns, crossings 0.294 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.444 ns, crossings 0.295 ns | met |
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.595 ns func, +6.698 ns shift | +1.505 ns func, +13.272 ns shift | met |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.103 ns at ff in func, +0.101 ns in shift | +0.102 ns at ff in func, +0.101 ns in shift | met |
+| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.172 ns in shift, 0.197 ns for clk_main in func | 1.035 ns in shift, 0.138 ns for clk_main in func | met |
+| slew and load | 1.0 ns and the cells' and SRAM's load limits | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | 0.892 ns, SRAM outputs within 23.05 fF of 27.56 | met |
+| clock-pin slew at typical | <= 150 ps | 133.8 ps | 133.1 ps | met |
+| insertion delay, clk_main sinks | <= 3.0 ns | 2.919 ns at ss | 2.926 ns at ss | met |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.314 ns | clk_adc 2.805, clk_rd 2.731, lane_clk 3.250, rd_clk 3.155 ns | met |
+| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.444 ns, crossings 0.295 ns | clk_main 0.467, clk_adc 0.364, clk_rd 0.069, clk_cfg 0.427 ns, crossings 0.272 ns | met |
 | throughput | 4 events per cycle | 4.0 | 4.0 | met |
-| cells | about 37,000, ceiling 74,000 | 46,634 synthesized, 55,440 placed | 46,688 synthesized, 55,535 placed | met |
-| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | unchanged | met |
+| cells | about 37,000, ceiling 74,000 | 46,688 synthesized, 55,535 placed | 47,496 synthesized, 58,744 placed | met |
+| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | unchanged, 47.60% of cells and macros | met |
 | signal layers | met1 to met4 | no signal wire on met5 | no signal wire on met5 | met |
-| static drop per rail | <= 3% | 0.055% (estimate, fed over every met5 strap) | 0.055% (estimate) | met |
-| power at the workload | none | 141.7 mW (estimate, typical-only SRAM view) | 141.7 mW (estimate) | |
+| static drop per rail | <= 3% | 0.055% (estimate, fed over every met5 strap) | 0.052% (estimate) | met |
+| power at the workload | none | 141.7 mW (estimate, typical-only SRAM view) | 141.5 mW (estimate) | |
 | DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net | 0 markers, LVS matched, no antenna net | met |
 
 ## Status
 
-Run 17's sign-off command passed every check, among them frozen (placement,
-pins, pin order, outline and clock tree kept from release 1.2's final database,
-with the new sinks and the ring's balance cells excepted), bench (twelve runs, the
-new drain_status run with them), gate-level simulation, coverage (98.4% of lines,
-98.2% of branches), mutants (27 of 30, 19 of 20), equivalence of the final
-netlist with the new synthesized netlist, RTL equivalence, crossings, slack,
-clocks, electrical, routing, antenna, DRC, LVS, power and static drop. The clock
-reports passed in both modes at both corners, and the divider-phase, four-state
-and scan-flush simulations and the floorplan check passed on its final netlist
-and database.
-
-The ECO patched 3 flip-flops and 64 cone cells into release 1.2's final
-database, swept 10 cells that the change left without load, and placed every new
-cell in the fill, so that no cell of release 1.2 moved. The frozen check counted
-101 cells added, 10 removed, none resized or moved, and 420 nets rerouted.
-Repair on the extracted patch, one mode and corner a session, added 31 hold
-buffers, which took hold at ff from +0.032 ns to +0.103 ns in func and from
-+0.043 ns to +0.101 ns in shift, and the ring's balance added three clkbuf_2
-ahead of its early branches.
-
-The RTL of release 1.2 is that of commit 20af8dc. Release 1.3 changes
-frame_control, drain, register_ring and the top level for STATUS bit 3 (commit
-616bad5) and nothing else. Synthesis at rate-counter width 12 gives
-366,967 um2 of cells for release 1.2, 417,311 um2 after scan replacement, and
-2,845,385 um2 of macros. At 46% utilization and 1.5:1 that gives a core of
-3,261.86 x 2,176.00 um, which release 1.3 keeps.
+Run 21's sign-off command passed every check that applies outside the working
+repository, among them bench (twelve runs, the main_reset run meeting main-domain,
+gain and RATE accesses with a main reset in every clk_cfg cycle), gate-level
+simulation, coverage, mutants, equivalence, RTL equivalence, crossings, slack,
+clocks, electrical, routing, antenna, DRC, LVS, power and static drop. The own
+checks passed the clock reports in both modes at both corners, the clock arrival
+check, the divider-phase, four-state, reset crossing and scan-flush simulations,
+the floorplan check and the reset path check. Two faults showed in a first
+sign-off of the same build and were mended before the one above: an NPC gap of
+0.16 um between two abutted cells, which the GDS stream now fills, and the scan
+flush taking the spare flops' tie nets for reset nets (runs/21_reset_defects.rst,
+section 4).
 
 The open items follow in order of work.
 
-1. Release 1.4 is not signed off. Run 20 failed sign-off's electrical check on
-   net10485 (1.18 ns of slew at ss) and the own clock report on the clk_cfg
-   skew at ss (0.674 ns). The mends of commits e440dce and fedc83e have not been
-   through a full run. Run 20's lane_clk pin (3.281 ns) and shift port skew
-   (1.336 ns) came closer to their caps than release 1.3's and are not traced,
-   and its setup at ss in func fell to +1.685 ns from +2.595.
-2. Release 1.3's rd_clk pin and clk_main to clk_adc crossing skew are 1 ps
+1. Run 21 is not a release. `signoff run --release`, `make views` and
+   `make timing_summary` were not run on it. Release 1.4's own record, its
+   trace of clock figures and release 1.5's metal-only ECO are not done.
+2. Run 21's clk_main insertion delay (2.926 ns against 3.0) and lane_clk pin
+   (3.250 ns against 3.5) are closer to their caps than release 1.3's (2.919
+   and 3.226 ns) and are not traced. Its setup at ss in func is +1.505 ns
+   against release 1.3's +2.595. The worst path passes a 1.18 ns hold buffer
+   placed for the ff corner, which was read from the path report and not mended.
+3. Release 1.3's rd_clk pin and clk_main to clk_adc crossing skew are 1 ps
    worse than release 1.2's and stand in signoff/pending as eco_rd_clk_pin and
    eco_crossing_skew (run 18).
-3. The timing views relate the lane and readout ports to clk_main, since the model
+4. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
-   signoff/pending as timing_views.
-4. The drain_status run cannot tell a drain status register one clk_main cycle
-   late, which the specification's window allows, so three hand-made mutants of
-   it pass. Spare flops join no scan chain, so a bit that a metal change builds
-   from one is not scan tested (implementation specification, section 12.2).
+   signoff/pending as timing_views. scripts/check_timing_views.tcl links the
+   netlist without reading the LEF files, which this OpenROAD stops on
+   (ORD-2010) in another script, and it was not run in this work.
+5. Four mutants of the reset logic survive the bench, since in zero-delay
+   simulation they change nothing at the ports, and no port-level test checks
+   that a lane counts by the old or the new CHANNEL settings and never a mix
+   (implementation specification, section 11). The reset crossing simulation
+   runs on the RTL only. The drain_status run cannot tell a drain status
+   register one clk_main cycle late, which the specification's window allows.
+   Spare flops join no scan chain, so a bit that a metal change builds from one
+   is not scan tested (implementation specification, section 12.2).
+6. The interface specification still states a sync event during a drain as
+   skipped and counted without the condition that acquisition is active
+   (sections 6.1 and 10), and its status table reads NOT_READY as open to
+   every request, where section 9 limits it to main-domain, gain table and
+   RATE accesses.
 
 ## Tools
 
@@ -179,8 +154,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/tcspc_backend.toml --only lock,design,bench,mutants,coverage`,
-the divider-phase and four-state simulations on the RTL, the flow through
-placement, the floorplan and scan check, `signoff run --early` on the placed
+the divider-phase, four-state and reset crossing simulations on the RTL, the flow
+through placement, the floorplan and scan check, the reset path check on the
+synthesized netlist, `signoff run --early` on the placed
 database and the scan flush through all 16 chains, and ends with a line
 `ci: N passed, M failed`.
 
@@ -198,8 +174,9 @@ when the content of its inputs changes. `build/` is a working
 folder and is never committed. `make signoff` builds the GDS, runs the sign-off
 command with every check, then the project's own checks: the clock report in
 both modes at both corners, the clock arrival check, the divider-phase,
-four-state and scan-flush simulations on the final netlist, and the floorplan
-check on the final database. `make timing_summary` times the built layout again
+four-state and scan-flush simulations on the final netlist, the reset crossing
+simulation on the RTL, the floorplan check on the final database and the reset
+path check on the final netlist. `make timing_summary` times the built layout again
 in OpenSTA, one mode and corner a session on sign-off's parasitics, and writes
 doc/timing.rst with the run's number, commit and date.
 
@@ -236,10 +213,11 @@ The folders are listed below.
 | rtl/ | SystemVerilog RTL, one module per file, top `tcspc_backend` |
 | model/ | reference model and the SRAM simulation model |
 | tb/ | self-checking testbench, twelve runs |
-| tests/ | own simulations: divider phase, four-state reset, scan flush |
+| tests/ | own simulations: divider phase, four-state reset, reset crossings, scan flush |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | CI and sign-off drivers, floorplan, clock, view and target checks, the timing summary generator |
+| scripts/ | CI and sign-off drivers, floorplan, clock, reset path, view and target checks, the timing summary generator |
+| eco/ | release 1.3's ECO scripts and base digests, kept outside the build and CI, which run from flow/ at commit 5e0bdc1 |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | interface specification, implementation specification, design review, integration notes, timing summary (generated) |
 | runs/ | run table, run records, sign-off record and the layout picture |
