@@ -173,13 +173,16 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $main_clocks -to $sync
 set_false_path -hold -from $main_clocks -to $synchronizer_inputs
 
 # Held words from the ring need a bound and no hold check, since none changes
-# within a clk_main cycle of the edge that takes it. The main domain takes the
-# configuration within three clk_main cycles of the ring's toggle, and
-# the ring changes it no sooner than one clk_cfg period after the toggle. The
-# request words and snap_take stay as they are while their request is high. A
-# lane takes its CHANNEL words only while the node's busy flag, synchronized on
-# clk_main, reads low, and the node raises that flag one clk_cfg period before
-# each change of the words.
+# within a clk_main cycle of an edge whose load is used. The main domain takes
+# the configuration within three clk_main cycles of the ring's toggle, and the
+# ring changes it no sooner than one clk_cfg period after the toggle. The load
+# at the third clk_main edge after a main reset is not tied to a toggle and can
+# meet a change. The toggle that follows every change (a ring write's, or the
+# one at the end of a ring reset) reloads the words before acquisition can
+# start. The request words and snap_take stay as they are while their request is
+# high. A lane takes its CHANNEL words only while the node's busy flag,
+# synchronized on clk_main, reads low, and the node raises that flag one clk_cfg
+# period before each change of the words.
 set_max_delay $crossing_bound -ignore_clock_latency -from $ring_held_words -to $main_clocks
 set_false_path -hold -from $ring_held_words -to $main_clocks
 

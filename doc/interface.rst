@@ -312,7 +312,8 @@ data word of any failed request is 0.
    0       OK          done
    1       NO_SUCH     no register at this address, or a write to a read-only one
    2       REFUSED     gain table access while acquisition is enabled or active
-   3       NOT_READY   the main domain was in reset, or was reset during the access
+   3       NOT_READY   a main-domain, gain table or RATE access met the main domain in
+                       reset, or a main reset during it
    ======  ==========  ===============================================================
 
 7.2 One outstanding packet
@@ -514,7 +515,8 @@ the table below.
                                                  of that page end before it starts
    a ring gain access and a pipeline read on     the access is REFUSED while acquisition is
    one gain port                                 enabled or an event is in flight
-   a sync event during a drain                   skipped and counted, pages unchanged
+   a sync event during a drain                   skipped and counted while acquisition is
+                                                 active, pages unchanged
    a sync event inside a conversion period       events before its cycle take the old page and
                                                  coarse count, later ones the new
    two sync events less than 32 cycles apart     the second is skipped, since the drain of the

@@ -294,10 +294,13 @@ and the drain core reads clk_rd registers back in one cycle. The status levels
 main-domain registers and enter two-stage synchronizers on the ring clock. The
 resets enter reset synchronizers.
 
-The ring's held words are taken only while they are steady, and the constraints
-bound their paths by one clk_main period with no hold check. The main domain takes
+Every load of the ring's held words that is used takes them while they are steady,
+and the constraints bound their paths by one clk_main period with no hold check. The main domain takes
 the configuration words within three clk_main cycles of the ring's config_update
 toggle, and the ring changes them no sooner than one clk_cfg period after it. The
+load at the third clk_main edge after a main reset is not tied to a toggle and can
+meet a change. The toggle that follows every change (a ring write's, or the one at
+the end of a ring reset) reloads the words before acquisition can start. The
 request words and snap_take stay as they are while their request is high. A lane
 takes its node's CHANNEL words only at a clk_adc edge at which the node's
 channel_busy flag, synchronized on clk_main, reads low. The node raises the flag
@@ -486,8 +489,9 @@ the four is tested at the ports.
 =================
 
 Release 1.4 is a new base of the block, built from the RTL by the full flow, whose
-function is that of release 1.3. It carries a metal-programmable revision and spare
-cells, so that the first fix after tape-out can be made in the metal layers alone.
+function is that of release 1.3 with the reset mends of design review section 6. It
+carries a metal-programmable revision and spare cells, so that the first fix after
+tape-out can be made in the metal layers alone.
 
 12.1 Metal revision
 -------------------

@@ -127,7 +127,7 @@ reason = "four-phase request and acknowledge levels, the configuration update to
 scheme = "qualified"
 from   = ["u_register_ring.acquire_enable_reg", "u_register_ring.laser_period_minus_one[*]_reg",
           "u_register_ring.window_start[*]_reg", "u_register_ring.bin_shift[*]_reg"]
-reason = "configuration held in the ring and loaded by the main domain on its synchronized config_update toggle"
+reason = "configuration held in the ring and loaded by the main domain on its synchronized config_update toggle. The load at the third clk_main edge after a main reset is not tied to a toggle and can meet a change. The toggle that follows every change (a ring write's, or the one at the end of a ring reset) reloads the words before acquisition can start."
 
 [[crossing]]
 scheme = "qualified"

@@ -32,22 +32,24 @@ specification also states thirteen behaviours that it left open, stated twice or
 stated wrongly before.
 
 Run 21 built the mended RTL of commit e16262c with the full flow in a fresh
-clone, with twelve threads from an empty build folder, and its sign-off at commit
-9e9cf12 on that build ended with `SIGNOFF PASS tcspc_backend: 28 passed` and the
-own checks with `signoff checks: 9 passed, 0 failed`
-(runs/21_reset_defects.rst). Commits after 9e9cf12 change the README and the run
-records only. Run 21 is the latest layout that is signed off, and the targets
-table below is its. It is not a release. `signoff run --release`, `make views`
-and `make timing_summary` were not run on it, so doc/timing.rst and the hand-off
+clone, with twelve threads from an empty build folder, and its sign-off at
+commit 9e9cf12 on that build ended with `SIGNOFF PASS tcspc_backend: 28 passed`
+and the own checks with `signoff checks: 9 passed, 0 failed`
+(runs/21_reset_defects.rst). Commits after 9e9cf12 change the README, the run
+records, the documents and the comments and written reasons of constraints only.
+Run 21 is the latest layout that is signed off, and the targets table below is
+its. It is not a release. `signoff run --release`, `make views` and
+`make timing_summary` were not run on it, so doc/timing.rst and the hand-off
 views still come from release 1.3.
 
 The flow of release 1.4 builds a new base from the RTL, with four metal revision
-tie cells behind IDENTITY bits 3:0 (still 0x7C50), 82 spare clusters placed
-before the clock trees, the outline fixed at release 1.3's core, the ring balance
-and hold repair at ss and ff in both modes in the flow's own repair stage, and
-the routers' gcell lines moved off the site edges (implementation specification,
-sections 8 and 12). The metal-only ECO of release 1.5 (change CR-3) is not on
-this branch.
+tie cells behind IDENTITY bits 3:0 (still 0x7C50), spare clusters placed before
+the clock trees in a number that follows from the placed registers (83 in run
+21, 76 covering the registers and 7 extra), the outline fixed at release 1.3's
+core, the ring balance and hold repair at ss and ff in both modes in the flow's
+own repair stage, and the routers' gcell lines moved off the site edges
+(implementation specification, sections 8 and 12). The metal-only ECO of release
+1.5 (change CR-3) is not on this branch.
 
 Release 1.3, the latest release, is commit 5e0bdc1, release 1.2 plus one
 functional ECO: STATUS bit 3, DRAIN_BUSY (interface specification, sections 6.1
@@ -133,11 +135,6 @@ The open items follow in order of work.
    register one clk_main cycle late, which the specification's window allows.
    Spare flops join no scan chain, so a bit that a metal change builds from one
    is not scan tested (implementation specification, section 12.2).
-6. The interface specification still states a sync event during a drain as
-   skipped and counted without the condition that acquisition is active
-   (sections 6.1 and 10), and its status table reads NOT_READY as open to
-   every request, where section 9 limits it to main-domain, gain table and
-   RATE accesses.
 
 ## Tools
 
