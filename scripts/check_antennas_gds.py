@@ -169,12 +169,22 @@ for level, metal_name in enumerate(routing_layers):
     extraction.register(gate,   "gate")
     extraction.register(source, "source")
 
+    # Each layer is joined within itself too. Without it, the pieces into which
+    # the extraction cuts a polygon of many points stay apart, and in the kit's
+    # a22o_1 the pMOS gates of two inputs then left their pins.
+    stack = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+    top_position = stack.index(metal_name)
+    conductors = [gate, source, regions["poly"], regions["licon1"]]
+    conductors += [regions[name] for name in stack[:top_position + 1]]
+    if metal_name in cut_above:
+        conductors.append(regions[cut_above[metal_name]])
+    for conductor in conductors:
+        extraction.connect(conductor)
+
     extraction.connect(gate, regions["poly"])
     extraction.connect(regions["poly"], regions["licon1"])
     extraction.connect(source, regions["licon1"])
     extraction.connect(regions["licon1"], regions["li1"])
-    stack = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
-    top_position = stack.index(metal_name)
     for lower, upper in zip(stack[:top_position], stack[1:top_position + 1]):
         extraction.connect(regions[lower], regions[upper])
     judged = [metal_name]

@@ -40,11 +40,49 @@ def gate_cell(layout):
     return cell
 
 
+# The same gate with its poly bent to the pin at (4.075, 1.0) in one polygon
+# of 28 points, which the extraction cuts into three pieces
+def bent_gate_cell(layout):
+    cell = layout.create_cell("BENT_GATE")
+    box(cell, layout, "diff", 0.0, 0.0, 1.0, 0.5)
+    points, x, y = zigzag(0.475, 1.0)
+    points[0] = db.DPoint(0.475, -0.2)
+    cell.shapes(layout.layer(*layers["poly"])).insert(db.DPath(points, 0.15).polygon())
+    box(cell, layout, "poly", x - 0.2, y - 0.2, x + 0.2, y + 0.2)
+    pin_pad(cell, layout, x, y)
+    return cell
+
+
 # Diode of 0.87 by 0.5 um (0.435 um2), its pin at (0.435, 0.25)
 def diode_cell(layout):
     cell = layout.create_cell("DIODE")
     box(cell, layout, "diff", 0.0, 0.0, 0.87, 0.5)
     pin_pad(cell, layout, 0.435, 0.25)
+    return cell
+
+
+# Zigzag of 28 points from (x, y), six steps of 0.6 um; returns its end
+def zigzag(x, y):
+    points = [db.DPoint(x, y - 0.6), db.DPoint(x, y)]
+    for step in range(6):
+        x += 0.6
+        points.append(db.DPoint(x, y))
+        y += 0.6 if step % 2 == 0 else -0.6
+        points.append(db.DPoint(x, y))
+    return points, x, y
+
+
+# The same diode with its li1 bent to the pin at (4.035, 0.85) in one polygon
+# of 28 points, which the extraction cuts into three pieces
+def bent_diode_cell(layout):
+    cell = layout.create_cell("BENT_DIODE")
+    box(cell, layout, "diff",   0.0,  0.0,   0.87, 0.5)
+    box(cell, layout, "licon1", 0.35, 0.165, 0.52, 0.335)
+    points, x, y = zigzag(0.435, 0.85)
+    cell.shapes(layout.layer(*layers["li1"])).insert(db.DPath(points, 0.17).polygon())
+    box(cell, layout, "li1",    x - 0.2,   y - 0.2,   x + 0.2,   y + 0.2)
+    box(cell, layout, "mcon",   x - 0.085, y - 0.085, x + 0.085, y + 0.085)
+    box(cell, layout, "met1",   x - 0.2,   y - 0.2,   x + 0.2,   y + 0.2)
     return cell
 
 
@@ -55,23 +93,27 @@ def via_stack(cell, layout, x, y, up_to):
         box(cell, layout, name, x - half, y - half, x + half, y + half)
 
 
-def write_case(name, wire_length, diode):
+def write_case(name, wire_length, diode, bent=False):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("case")
-    gate = gate_cell(layout)
+    gate = bent_gate_cell(layout) if bent else gate_cell(layout)
     top.insert(db.DCellInstArray(gate.cell_index(), db.DTrans(0.0, 0.0)))
-    gate_x, gate_y = 0.475, 1.0
+    gate_x, gate_y = (4.075, 1.0) if bent else (0.475, 1.0)
     via_stack(top, layout, gate_x, gate_y, "met4")
     box(top, layout, "met4", gate_x - 0.15, gate_y - 0.15, gate_x + wire_length, gate_y + 0.15)
 
     diode_x, diode_y = 5.0, 5.0
-    if diode != "none":
+    if diode in ("met1", "met5"):
         cell = diode_cell(layout)
         top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(diode_x - 0.435, diode_y - 0.25)))
+    elif diode == "bent_met1":
+        cell = bent_diode_cell(layout)
+        top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(diode_x - 0.435, diode_y - 0.25)))
+        diode_x, diode_y = diode_x + 3.6, diode_y + 0.6
 
     # The diode joins the gate on met1, or only on met5
-    if diode == "met1":
+    if diode in ("met1", "bent_met1"):
         box(top, layout, "met1", gate_x - 0.2, gate_y - 0.2, diode_x + 0.2, diode_y + 0.2)
     elif diode == "met5":
         via_stack(top, layout, gate_x, gate_y, "met5")
@@ -92,3 +134,9 @@ write_case("diode_on_met1",      100.0, "met1")
 write_case("diode_on_met5",      100.0, "met5")
 write_case("short_wire",          10.0, "none")
 write_case("diode_long_wire",   1000.0, "met1")
+
+# A gate or diode reached through a polygon of many points must stay joined to
+# its pin: the long wire still fails on the bent gate, and the bent diode still
+# passes the 100 um wire.
+write_case("bent_gate_wire",    1000.0, "none", bent=True)
+write_case("bent_diode",         100.0, "bent_met1")

@@ -35,6 +35,8 @@ expect diode_on_met1   0 '^antenna violations 0$'
 expect diode_on_met5   1 '^met4 +2159 +400 '
 expect short_wire      0 '^antenna violations 0$'
 expect diode_long_wire 1 '^met4 +21359 +2774 +0.075 +0.435 '
+expect bent_gate_wire  1 '^met4 +21359 +400 +0.075 '
+expect bent_diode      0 '^antenna violations 0$'
 
 # A GDS without the named cell cannot be judged
 "$python" scripts/check_antennas_gds.py --gds "$work/short_wire.gds" --top missing --tech-lef "$tech_lef" \
