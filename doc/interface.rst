@@ -454,7 +454,8 @@ four of its rate counters into its snapshot registers and clears the counters, a
 an event sampled at the same edge is counted in the new interval. The reply then
 returns the named channel's snapshot. A RATE read with bit 2 at 0 returns the
 snapshot taken last, without a new one. A RATE read answers NOT_READY while the main domain is
-in reset, or when it is reset during the read. The rate counters and the snapshot
+in reset, or when it is reset during the read. A RATE read with bit 2 at 1 answered
+NOT_READY may or may not have taken its snapshot. The rate counters and the snapshot
 registers are cleared by the main reset and kept by the ring reset.
 
 9. Resets
