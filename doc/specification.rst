@@ -379,16 +379,15 @@ layer judged and those beneath it. The flow reads run-time copies of the LEF
 files. The SRAM's copy gives each input pin a gate area of 0.06 um2, since its LEF
 states none. The cells' copy drops the gate area that the kit's LEF gives the
 pin of the diode cell sky130_fd_sc_hd__diode_2, equal to its diffusion of 0.4347
-um2. The diode has no gate, and with that figure the router's check counted each
-diode as gate area as well as diffusion, so that a register input protected by
-about sixteen diodes passed that check at nearly twice the limit that the GDS
-gives it (run 22). Repair on the global
-routes moves long runs to a higher layer (jumpers) and adds diodes, and each
-detailed route is followed by up to three rounds of diodes and routing again.
-The project's own check measures the ratios on the GDS itself, with the metal and
-gates inside the cells and macros, and judges each layer with only the layers
-beneath it joined. Its extraction still leaves some gates off their nets, for a
-cause not found, and so reports ratios above the true ones (run 22).
+um2. The diode has no gate, and with that figure the router's check would count
+each diode as gate area as well as diffusion and pass a net that the GDS breaks.
+Repair on the global routes moves long runs to a higher layer (jumpers) and adds
+diodes, and each detailed route is followed by up to three rounds of diodes and
+routing again. The project's own check measures the ratios on the GDS itself,
+with the metal and gates inside the cells and macros, and judges each layer with
+only the layers beneath it joined. Each layer is joined within itself as well,
+since the extraction cuts a polygon of many points into pieces that would
+otherwise stay apart.
 
 9. Power
 ========

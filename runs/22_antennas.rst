@@ -16,8 +16,11 @@ flow, adds an own check that measures the GDS, and rebuilds the layout.
 Two builds ran side by side in fresh clones on 2026-12-30. Build A rebuilt commit
 f71a44a with ``THREADS=8 make finish`` from 01:51 to 05:14, as the layout on which
 the own check is seen to fail. Build B built commit 81be4c9, with the mend, with
-``THREADS=6 make finish`` from 02:01, and had reached the ECO stage's second round
-when this record was written.
+``THREADS=6 make finish`` from 02:01 to 07:44. The own check was then mended
+(commit 3362286) and run again on both GDS files, and the sign-off command ran
+on build B. Both builds were on a machine that has since been replaced, so their
+databases and reports are gone, and the figures below are those read from the
+logs and reports at the time.
 
 2. Cause
 ========
@@ -57,11 +60,24 @@ or diode counts only once a layer at or below the judged one joins it. Gates are
 poly over diffusion, joined diffusion is diffusion outside poly with a contact,
 and the side area is the perimeter of the layer's shapes on the net times the
 LEF's thickness. The limit is the LEF's piecewise-linear ratio at the joined
-diffusion, and cut layers are judged by area the same way. Its small cases in
-tests/antenna_gds fail on a 1,000 um met4 wire (ratio 21,359 against 400), on a
-diode joined only through met5 (2,159 against 400 on met4) and on an expression
-that KLayout cannot evaluate, and pass a 100 um wire with a diode joined on met1.
-The check of the SRAM's own GDS alone found nothing.
+diffusion, and cut layers are judged by area the same way.
+
+The check's first form declared each layer's joins to the layers beside it in the
+stack but not each layer's join within itself. Two touching shapes of one layer
+then stayed apart unless contacts joined each of them to a common shape, and
+KLayout's extraction cuts a polygon of many points into such pieces. In the
+kit's a22o_1 the pMOS gates of two inputs were left off their pins, and on build
+A that form reported 584 shapes over the limit, 526 of them with no diffusion
+joined. Among them was a 447 um met3 run of net9463 that seemed to reach its
+driver only through met4. Commit 3362286 joins every conductor layer within
+itself. Its small cases in tests/antenna_gds now include a poly gate drawn as
+one polygon of 28 points under a 1,000 um met4 wire, which must fail, and a
+diode joined by a bent li1 shape of 28 points, which must pass. The check's
+first form passes the first and fails the second, and the mended check judges
+both as expected. The cases also fail on a straight 1,000 um met4 wire (ratio
+21,359 against 400), on a diode joined only through met5 (2,159 against 400 on
+met4) and on an expression that KLayout cannot evaluate, and pass a 100 um wire
+with a diode joined on met1.
 
 4. Results
 ==========
@@ -77,63 +93,66 @@ Build B's detailed routing needs more rounds, since a diode now protects less.
    diodes inserted on the global routes        3,581             6,058
    jumpers inserted on the global routes       516               534
    nets after detailed routing, three rounds   115, 2, 0         118, 13, 3
-   nets in the ECO routes' rounds              2, 1, 0 and 0     3, 1, 1 (first)
-   check_antennas at finish                    0                 not reached
+   nets in the ECO routes' rounds              2, 1, 0 and 0     3, 1, 1
+   check_antennas at finish                    0                 0
+   own GDS check, shapes over the limit        49                0
    ==========================================  ================  ================
 
-Build A's finish stage matches run 21's figures (58,744 cells without taps and
-fill, 47.60% utilization, no detailed-route violation, no antenna net by
-check_antennas). The own check on its GDS took 15 minutes and found 584 shapes
-over the limit. The count by layer is given below, split by whether any
-diffusion is joined at the judged layer.
+The mended check took 16 minutes on build A's GDS and found 49 shapes over the
+limit, 10 on met3 and 39 on met4. It names each of the twelve nets that the
+first measurement gave by name, at ratios within 1.6% of that measurement's and
+against the same limits, as the table below shows. The first measurement's other
+23 nets were not at hand, so the two lists were not compared beyond these. The
+report labels a shape with every DEF net whose shapes' bounding boxes hold it, so
+some rows name several nets, and the count of nets behind the 49 shapes was not
+taken. The check names no shape of net9463 on build A.
 
-.. table:: Own GDS check on build A
+.. table:: Build A, the first measurement's named nets against the mended check
 
-   =====  ======================  =========================
-   Layer  No diffusion joined     Diffusion joined
-   =====  ======================  =========================
-   met1   11                      0
-   met2   88                      2
-   met3   383                     32
-   met4   44                      24
-   =====  ======================  =========================
+   ========  ==========================================  =====  ===========  ===========  =======
+   Net       Pin                                         Layer  First        Own check    Limit
+   ========  ==========================================  =====  ===========  ===========  =======
+   net264    g_lane[1].u_lane.slot_phase[0]_reg/D        met3   6,144        6,131        3,130
+   net10145  u_register_ring.cfg_out_data[14]_reg/D      met4   10,221       10,208       5,582
+   net9571   place9570/A                                 met4   5,723        5,715        3,130
+   net10127  u_register_ring.cfg_out_data[8]_reg/D       met4   10,184       10,170       5,582
+   net10138  u_register_ring.cfg_out_data[6]_reg/D       met4   10,229       10,215       5,938
+   net10122  u_register_ring.cfg_out_data[15]_reg/D      met4   9,880        9,853        5,938
+   net10163  a cfg_out_data D or SCD pin                 met4   9,356        9,331        5,582
+   net10151  a cfg_out_data D or SCD pin                 met4   9,350        9,338        5,582
+   net10156  a cfg_out_data D or SCD pin                 met4   9,274        9,261        5,582
+   net10153  a cfg_out_data D or SCD pin                 met4   8,920        8,907        5,582
+   net11892  u_register_ring.window_start[18]_reg/SCD    met4   7,603        7,541        5,582
+   net12081  u_drain.entry_data[29]_reg/SCD              met3   4,034        3,972        2,774
+   ========  ==========================================  =====  ===========  ===========  =======
 
-The worst were a met4 run of 1,048 um at 26,630 against 2,816 and a met3 run of
-447 um at 7,338 against 400. The second was read shape by shape on a clip of
-the GDS. It is net9463, whose buf_4 driver place9463 sits within 25 um of three
-of its four inputs. On met3 the driver joins only a 7 um piece, with the nor2
-input _40106_/A. The a22o input _40168_/A2 joins the 447 um met3 run that leads
-west towards the fourth input, a flop 490 um west and 340 um north, and that
-run reaches the driver only through met4. OpenROAD's verbose report of the same net gives the
-met3 conductor of _40168_/A2 a limit of 2,956, that is with the driver's 0.89
-um2 of diffusion joined. So besides the diode's gate area, OpenROAD's checker
-counts a driver that only a higher metal joins, and the mended flow's repair
-does not see such a net either, if the check's connectivity is right there.
+Build B's finish stage reported 61,318 cells without taps, fill and decaps,
+539,845 um2 of cell area, 2,845,385 um2 of macro area, 47.69% utilization, no
+detailed-route violation and no antenna net by check_antennas. The mended own
+check on its GDS took 21 minutes at eight threads and ended with no shape over
+the limit.
 
-The check has a fault of its own. On that run it finds a gate area of 0.0975
-um2, one transistor, where the LEF gives each a22o input 0.2475 um2. The kit's
-a22o_1 layout alone shows it. Each input's poly there is one polygon of up to
-20 points across both diffusions, yet the extraction joins two of the five
-inputs' nMOS gates to their pins without their pMOS gates, and a net of poly
-with only a pMOS gate of 0.15 um2 appears. Growing poly, contacts and li1 by 1
-to 5 nm, or raising the extraction's vertex limit from 16 to 1,000, did not
-change that, and the cause was not found. A
-gate left off its net lowers the gate area and raises the ratio, and the same
-fault on a metal layer may likewise split a conductor from its driver, as on
-net9463. So the check's 584 are not known to be real, its count against the
-35 nets of the first measurement is not explained, and the check is not yet a
-judge of the layout. Its small cases draw each poly as one rectangle, so they
-do not show this fault.
+The sign-off command then ran on build B in the clone of commit 3362286, where
+make reran no stage, and ended as below. The lock item did not apply because the
+clone's folder had no locked limits beside it.
 
+::
 
+   SIGNOFF PASS tcspc_backend: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures were a setup slack of +1.53 ns, a hold slack of +0.098 ns, 141.79 mW,
+47,496 synthesized cells, 2,888,400 um of wire and 46,694 timed endpoints with 21
+exceptions. DRC took 65 minutes.
 
 5. Not done
 ===========
 
-Build B had not reached the GDS when this record was written, so the mend is not
-shown to clear the GDS, and no sign-off ran on it. No repair acts yet on the
-nets that only the own check names, such as net9463, so build B is expected to
-keep some of them. Run 21 at commit 9e9cf12
-remains the latest signed-off layout, and the own GDS check fails on its commit's
-rebuild. The own check's count was not compared net by net with the first
-measurement, whose net list was not at hand beyond its twelve worst nets.
+Of the project's own checks in make signoff on build B, only the clock report in
+the functional mode at ss had ended, with a pass, when the machine was replaced.
+The other clock reports, the clock arrival check, the simulations on the final
+netlist, the floorplan check, the reset path check and the own GDS check within
+make signoff had not ended, and the sign-off figures were not recorded in
+runs/signoff.csv. Run 23 builds the head's flow again in full for a signed-off
+layout. OpenROAD's checker was not probed on its own for a conductor joined to
+its driver only through a higher layer, since the mended check names no such net
+on either build.

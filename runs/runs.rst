@@ -43,7 +43,8 @@ Area is the standard-cell and macro area over the core.
    20    release 1.4 flow, fresh clone      GDS          +1.685    n/a       +0.101    0         0      48.5%
    21    reset defect mends, full flow      GDS          +1.505    n/a       +0.101    0         0      48.55%
    22    rebuild of f71a44a, GDS antennas   GDS          n/a       n/a       n/a       0         n/a    47.60%
-   22    LEF copy without diode gate area   ECO          n/a       n/a       n/a       0         n/a    n/a
+   22    LEF copy without diode gate area   GDS          +1.530    n/a       +0.098    0         0      47.69%
+   23    antenna mend, full flow            GDS          +1.530    n/a       +0.098    0         0      48.64%
    ====  =================================  ===========  ========  ========  ========  ========  =====  ============
 
 The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
@@ -53,7 +54,7 @@ The records are 01_synthesis_sizing.rst, 02_placement_histogram_loop.rst,
 12_release_1_1.rst, 13_clock_rows.rst, 14_ring_clock_root.rst,
 15_release_1_2.rst, 16_drain_busy_eco.rst, 17_release_1_3.rst,
 18_eco_clock_figures.rst, 19_release_1_4_flow.rst, 20_release_1_4_build.rst,
-21_reset_defects.rst and 22_antennas.rst. The rows of runs 03 to 21 that reached GDS or the ECO give the
+21_reset_defects.rst, 22_antennas.rst and 23_antenna_layout.rst. The rows of runs 03 to 21 that reached GDS or the ECO give the
 sign-off command's figures, with setup and hold the worst over both modes and all
 corners. The failed first routing of run 03 stopped on output hold at the
 forwarded clocks. Run 04b gives only the checks that ran on the ECO's result, and
@@ -87,11 +88,15 @@ net at 1.18 ns of slew) while the own clock report failed on the clk_cfg skew at
 ss (0.674 ns). Run 21 built the mends of three reset defects from commit e16262c
 in a fresh clone, and its sign-off at commit 9e9cf12, on the same build, ended
 with SIGNOFF PASS and every own check passing. Run 22 rebuilt commit f71a44a to
-the GDS, on which the new own antenna check fails, and built the flow with the
-diode's LEF gate area dropped as far as the ECO stage when its record was
-written. Neither ran the sign-off command. The sign-off command gives no
-total negative slack, so that column reads n/a for runs 05 to 21.
-runs/signoff.csv holds the figures of run 21 as the sign-off command recorded
+the GDS, on which the own antenna check finds 49 shapes over the limit, and
+built the flow with the diode's LEF gate area dropped (build B), whose GDS the
+check passed and whose sign-off command ended with SIGNOFF PASS. Its rows give
+the finish stage's utilization, and build B's slacks are the sign-off command's.
+Run 23 built the same flow from commit 3362286 in a fresh clone from an empty
+build folder at twelve threads, and every figure of its route, ECO and finish
+stages equals build B's. The sign-off command gives no
+total negative slack, so that column reads n/a for runs 05 to 23.
+runs/signoff.csv holds the figures of run 23 as the sign-off command recorded
 them.
 
-runs/layout.png is drawn by scripts/layout_picture.py from run 21's final.gds.
+runs/layout.png is drawn by scripts/layout_picture.py from run 23's final.gds.

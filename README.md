@@ -14,7 +14,7 @@ gain-table access.
 
 ![Layout of tcspc_backend, routing layers met1 to met4 over the ten SRAM macros](runs/layout.png)
 
-The picture shows the routed layout of run 21: the eight histogram pages in four
+The picture shows the routed layout of run 23: the eight histogram pages in four
 quadrant columns at the north, the two gain macros in the gain row, and the lanes,
 serializers and correction pipelines in the south band. runs/spares.png marks the
 82 spare clusters of release 1.4's flow on run 20's layout, drawn by
@@ -31,33 +31,31 @@ busy flag is low (implementation specification, sections 6 and 7). The interface
 specification also states thirteen behaviours that it left open, stated twice or
 stated wrongly before.
 
-Run 21 built the mended RTL of commit e16262c with the full flow in a fresh
-clone, with twelve threads from an empty build folder, and its sign-off at
-commit 9e9cf12 on that build ended with `SIGNOFF PASS tcspc_backend: 28 passed`
-and the own checks with `signoff checks: 9 passed, 0 failed`
-(runs/21_reset_defects.rst). Commits after 9e9cf12 up to f71a44a change the
-README, the run records, the documents and the comments and written reasons of
-constraints only. Run 21 is the latest layout that is signed off, and the targets
-table below is its.
+Run 23 built commit 3362286 with the full flow in a fresh clone, with twelve
+threads from an empty build folder, and its `make signoff` on that build ended
+with `SIGNOFF PASS tcspc_backend: 29 passed`, while the project's own checks, run beside it on the same build, all passed (runs/23_antenna_layout.rst). Its flow reads the cells' LEF
+from a run-time copy in which the diode cell's pin has no gate area, since the
+kit's LEF gives it one equal to its diffusion and OpenROAD's antenna repair and
+check then count each diode as gate area too. The own antenna check
+(scripts/check_antennas_gds.py) measures the ratios on the GDS with the metal
+and gates inside the cells and macros, and found no shape over the technology
+LEF's limit on run 23's GDS. On a rebuild of commit f71a44a, whose layout has run
+21's figures, it found 49 shapes over the limit, among them the register inputs
+on met4 at ratios near 10,000 against 5,582 and 5,938 (runs/22_antennas.rst).
+Commits after 3362286 change the documents and run records only. Run 23 is the
+latest layout that is signed off, and the targets table below is its. It is not
+a release. `signoff run --release`, `make views` and `make timing_summary` were
+not run on it, so doc/timing.rst and the hand-off views still come from release
+1.3.
 
-Run 21's GDS breaks the technology LEF's antenna rules, which the sign-off
-command's antenna check and the flow's did not show. The kit's LEF gives the
-diode cell's pin a gate area equal to its diffusion, so OpenROAD counted each
-diode as gate area too. Commit 81be4c9 reads the cells' LEF from a run-time copy
-without it and adds an own check that measures the antenna ratios on the GDS
-(scripts/check_antennas_gds.py). On a rebuild of commit f71a44a, whose layout
-has run 21's figures, that check reports 584 shapes over the limit, a count that
-a fault of the check's own raises by an amount not known (open item 1). The layout of
-commit 81be4c9 (run 22, build B) had not reached the GDS when this was written,
-so the mend is not yet shown on a layout and is not signed off
-(runs/22_antennas.rst). It is not a release. `signoff run --release`, `make views` and
-`make timing_summary` were not run on it, so doc/timing.rst and the hand-off
-views still come from release 1.3.
+Run 21 (built from commit e16262c, signed off at 9e9cf12) was the previous
+signed-off layout. The GDS of its commit's rebuild breaks the antenna rules,
+so run 23 supersedes it.
 
 The flow of release 1.4 builds a new base from the RTL, with four metal revision
 tie cells behind IDENTITY bits 3:0 (still 0x7C50), spare clusters placed before
-the clock trees in a number that follows from the placed registers (83 in run
-21, 76 covering the registers and 7 extra), the outline fixed at release 1.3's
+the clock trees in a number that follows from the placed registers (83 in runs
+21 and 23, 76 covering the registers and 7 extra), the outline fixed at release 1.3's
 core, the ring balance and hold repair at ss and ff in both modes in the flow's
 own repair stage, and the routers' gcell lines moved off the site edges
 (implementation specification, sections 8 and 12). The metal-only ECO of release
@@ -82,76 +80,61 @@ release 1.0 is commit d777df3 (run 09), whose sign-off failed.
 ## Targets and results
 
 The table below holds the specification's targets against release 1.3 (run 17,
-commit 5e0bdc1) and run 21 (built from commit e16262c, signed off at commit
-9e9cf12). The sign-off figures come from the sign-off command, the clock figures
-from scripts/clock_report.tcl in the same run on the sign-off parasitics. Figures
-that rest on the SRAM's typical-only Liberty view are estimates. The result
-column judges run 21.
+commit 5e0bdc1) and run 23 (commit 3362286). The sign-off figures come from the
+sign-off command, the clock figures from scripts/clock_report.tcl on the same
+build and the sign-off parasitics. Figures that rest on the SRAM's typical-only
+Liberty view are estimates. The result column judges run 23.
 
-| Target | Specification | Run 17 (release 1.3) | Run 21 | Result |
+| Target | Specification | Run 17 (release 1.3) | Run 23 | Result |
 |---|---|---|---|---|
-| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.595 ns func, +6.698 ns shift | +1.505 ns func, +13.272 ns shift | met |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.103 ns at ff in func, +0.101 ns in shift | +0.102 ns at ff in func, +0.101 ns in shift | met |
-| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.172 ns in shift, 0.197 ns for clk_main in func | 1.035 ns in shift, 0.138 ns for clk_main in func | met |
-| slew and load | 1.0 ns and the cells' and SRAM's load limits | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | 0.892 ns, SRAM outputs within 23.05 fF of 27.56 | met |
-| clock-pin slew at typical | <= 150 ps | 133.8 ps | 133.1 ps | met |
-| insertion delay, clk_main sinks | <= 3.0 ns | 2.919 ns at ss | 2.926 ns at ss | met |
-| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.314 ns | clk_adc 2.805, clk_rd 2.731, lane_clk 3.250, rd_clk 3.155 ns | met |
-| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.444 ns, crossings 0.295 ns | clk_main 0.467, clk_adc 0.364, clk_rd 0.069, clk_cfg 0.427 ns, crossings 0.272 ns | met |
+| setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +2.595 ns func, +6.698 ns shift | +1.530 ns func, +6.798 ns shift | met |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.103 ns at ff in func, +0.101 ns in shift | +0.100 ns at ff in func, +0.098 ns in shift | met |
+| port skew | 1.5 ns in shift, 0.5 ns for clk_main in func | 1.172 ns in shift, 0.197 ns for clk_main in func | 1.032 ns in shift, 0.139 ns for clk_main in func | met |
+| slew and load | 1.0 ns and the cells' and SRAM's load limits | 0.873 ns, SRAM outputs within 24.7 fF of 27.56 | 0.884 ns, SRAM outputs within 23.32 fF of 27.56 | met |
+| clock-pin slew at typical | <= 150 ps | 133.8 ps | 131.9 ps | met |
+| insertion delay, clk_main sinks | <= 3.0 ns | 2.919 ns at ss | 2.941 ns at ss | met |
+| insertion delay, divided sinks and forwarded pins | <= 3.5 ns | clk_adc 2.797, clk_rd 2.780, lane_clk 3.226, rd_clk 3.314 ns | clk_adc 2.819, clk_rd 2.744, lane_clk 3.250, rd_clk 3.178 ns | met |
+| skew within a domain and on crossings | <= 0.6 ns | clk_main 0.488, clk_adc 0.381, clk_rd 0.109, clk_cfg 0.444 ns, crossings 0.295 ns | clk_main 0.481, clk_adc 0.364, clk_rd 0.059, clk_cfg 0.439 ns, crossings 0.266 ns | met |
 | throughput | 4 events per cycle | 4.0 | 4.0 | met |
-| cells | about 37,000, ceiling 74,000 | 46,688 synthesized, 55,535 placed | 47,496 synthesized, 58,744 placed | met |
-| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | unchanged, 47.60% of cells and macros | met |
+| cells | about 37,000, ceiling 74,000 | 46,688 synthesized, 55,535 placed | 47,496 synthesized, 61,318 placed | met |
+| outline | 1.5:1, long side south, 46% | core 3,261.86 x 2,176.00 um, die 7,213,268 um2 | unchanged, 47.69% of cells and macros | met |
 | signal layers | met1 to met4 | no signal wire on met5 | no signal wire on met5 | met |
 | static drop per rail | <= 3% | 0.055% (estimate, fed over every met5 strap) | 0.052% (estimate) | met |
-| power at the workload | none | 141.7 mW (estimate, typical-only SRAM view) | 141.5 mW (estimate) | |
-| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net by check_antennas | 0 markers, LVS matched, no antenna net by check_antennas, 35 nets over the limit in a first GDS measurement of its commit | not met |
+| power at the workload | none | 141.7 mW (estimate, typical-only SRAM view) | 141.8 mW (estimate) | |
+| DRC, LVS and antennas | clean | 0 markers, LVS matched, no antenna net by check_antennas | 0 markers, LVS matched, no antenna net by check_antennas, no shape over the limit on the GDS | met |
 
 ## Status
 
-Run 21's sign-off command passed every check that applies outside the working
-repository, among them bench (twelve runs, the main_reset run meeting main-domain,
-gain and RATE accesses with a main reset in every clk_cfg cycle), gate-level
-simulation, coverage, mutants, equivalence, RTL equivalence, crossings, slack,
-clocks, electrical, routing, antenna, DRC, LVS, power and static drop. The own
-checks passed the clock reports in both modes at both corners, the clock arrival
+Run 23's sign-off command passed every check that applies, among them lock,
+bench (twelve runs), gate-level simulation, coverage, mutants, equivalence, RTL
+equivalence, crossings, slack, clocks, electrical, routing, antenna, DRC, LVS,
+power and static drop. The own checks ran on the same build beside the
+sign-off command, each with the command that `make signoff` gives it, and all
+passed: the clock reports in both modes at both corners, the clock arrival
 check, the divider-phase, four-state, reset crossing and scan-flush simulations,
-the floorplan check and the reset path check. Two faults showed in a first
-sign-off of the same build and were mended before the one above: an NPC gap of
-0.16 um between two abutted cells, which the GDS stream now fills, and the scan
-flush taking the spare flops' tie nets for reset nets (runs/21_reset_defects.rst,
-section 4).
+the floorplan check, the reset path check and the GDS antenna check. `make
+signoff`'s own run of the same checks had not ended when these figures were
+written (runs/23_antenna_layout.rst, section 4).
 
 The open items follow in order of work.
 
-1. Antennas. Run 21's GDS breaks the LEF's antenna rules in a first measurement
-   of 35 nets, and the mended flow of commit 81be4c9 has not yet reached a GDS.
-   The own GDS check is not yet a judge. It reports 584 shapes over the limit on
-   the rebuild of f71a44a, but its extraction leaves some gates off their nets
-   (in the kit's a22o_1 two inputs' pMOS gates are not joined to their pins, for
-   a cause not found), which raises its ratios, and the same fault may split a
-   metal conductor from its driver. In the
-   one net read shape by shape (net9463) it finds an input's 447 um met3 run
-   joined to its driver only through met4, where OpenROAD's checker gives that
-   run the driver's diffusion, which is not settled until the fault is mended.
-   No repair yet acts on nets that only the own check names
-   (runs/22_antennas.rst, section 4).
-2. Run 21 is not a release. `signoff run --release`, `make views` and
+1. Run 23 is not a release. `signoff run --release`, `make views` and
    `make timing_summary` were not run on it. Release 1.4's own record, its
    trace of clock figures and release 1.5's metal-only ECO are not done.
-3. Run 21's clk_main insertion delay (2.926 ns against 3.0) and lane_clk pin
+2. Run 23's clk_main insertion delay (2.941 ns against 3.0) and lane_clk pin
    (3.250 ns against 3.5) are closer to their caps than release 1.3's (2.919
-   and 3.226 ns) and are not traced. Its setup at ss in func is +1.505 ns
+   and 3.226 ns) and are not traced. Its setup at ss in func is +1.530 ns
    against release 1.3's +2.595. The worst path passes a 1.18 ns hold buffer
    placed for the ff corner, which was read from the path report and not mended.
-4. Release 1.3's rd_clk pin and clk_main to clk_adc crossing skew are 1 ps
+3. Release 1.3's rd_clk pin and clk_main to clk_adc crossing skew are 1 ps
    worse than release 1.2's and stand in signoff/pending as eco_rd_clk_pin and
    eco_crossing_skew (run 18).
-5. The timing views relate the lane and readout ports to clk_main, since the model
+4. The timing views relate the lane and readout ports to clk_main, since the model
    writer keeps no arc on a clock generated inside the block. It stands in
    signoff/pending as timing_views. scripts/check_timing_views.tcl links the
    netlist without reading the LEF files, which this OpenROAD stops on
    (ORD-2010) in another script, and it was not run in this work.
-6. Four mutants of the reset logic survive the bench, since in zero-delay
+5. Four mutants of the reset logic survive the bench, since in zero-delay
    simulation they change nothing at the ports, and no port-level test checks
    that a lane counts by the old or the new CHANNEL settings and never a mix
    (implementation specification, section 11). The reset crossing simulation
